@@ -1,0 +1,135 @@
+.. =============================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. =============================================================================
+
+========================
+Tobago-BPU Design Review
+========================
+
+1 Result
+========
+
+The plan was checked before design work by working concrete cases through it:
+area and pin counts against the floorplan, budgets across the boundaries and
+corners, the clock and reset plan, and the design's own hazards. Every fault below
+was shown with its failing case and fixed in the plan, and the Tobago-BPU
+specification states the fixed behaviour. R9 and R10 come from a second reading of
+the fixed plan. The bench runs named in the last column are runs of the top-level
+testbench.
+
+The faults and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 8 28 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A one-request loop fixes the path history, so the same two banks serve a
+       lookup in every cycle. They never get a free macro cycle for an RMW read or
+       a drain, their credits reach zero and upd_ready stays low (0 updates per
+       cycle against 0.75). A two-request loop shares a bank in about five cases of
+       six.
+     - high
+     - Macros are scheduled one by one. A lookup served from the buffer leaves its
+       macro free, an RMW read of the looked-up row shares the lookup's read, and
+       a head that waits 32 cycles claims one cycle with req_ready low. Steering is
+       kept, because rotating banks would split a hot block's entries.
+     - workload (random, one-request and two-request loop phases), loop
+   * - R2
+     - Checkpoints were taken per block, so 32 entries wrapped after 16 cycles,
+       and a 256-bit buffer held too little behind the 192-bit history. An update
+       40 cycles late repaired from a younger block's checkpoint unnoticed.
+     - high
+     - 64 checkpoints, one per request, with a sequence bit in the metadata, a
+       384-bit history, the 64-request integration rule, and a stale checkpoint
+       that clears the history and is counted.
+     - repair (at 63 requests equal to the model, beyond 64 cleared and counted)
+   * - R3
+     - The path history was checkpointed at P6, after four or five younger
+       wrong-path requests, and requests in P1 to P6 appended 10 to 12 wrong-path
+       bits after the repair.
+     - medium
+     - Path history checkpointed at P1. A repair accepted at edge U squashes every
+       request accepted up to edge U+1, and the redirected request comes at U+2 or
+       later.
+     - repair (misprediction in mid-traffic, history and predictions against the
+       model)
+   * - R4
+     - The banks took the north and south edges except 20 um of spine. Over a bank
+       the top has only vertical M7, so pins there cannot reach the spine, and 307
+       north pins in 20 um need a 65 nm pitch, beside about 560 vertical nets at
+       the die centre.
+     - high
+     - Spine widened to 30 um, every top pin within its span on M5 and M7, and a
+       pin strip of at most 8 um as the fallback.
+     - top placement and global route without overflow, floorplan check of pin
+       sides and layers
+   * - R5
+     - The collar select was held by case analysis in both at-speed modes, so its
+       switch (about 490 mux inputs per bank) at the start and end of BIST and of
+       the sweep was never timed. A slow switch would corrupt the first March C-
+       operation.
+     - medium
+     - The select is free in func and held only in bist.
+     - sign-off timing in func at both levels, bist
+   * - R6
+     - 3,100 um2 of cells in 78 by 135 um less the macros is 52%, not 56%, and the
+       sign-off utilization, which counts macros, reads 73%, so the floorplan check
+       failed by either reading.
+     - low
+     - Starting utilization defined over the core outside macros and halos, and
+       the outline derived from it (about 75 by 135 um before halos).
+     - utilization check at each placement
+   * - R7
+     - Banks registered the synchronized reset once more than the spine. After a
+       one-cycle reset a bank returned a credit after the spine had reset its
+       count, and the spine could send one command more than the queue holds.
+     - low
+     - Spine and banks take the reset from the same depth, and rst_n is low for
+       at least two cycles.
+     - reset (two-cycle reset in mid-traffic, no queue overflow)
+   * - R8
+     - A lookup in the cycle after an RMW read of its row matched the buffer
+       before the merged row arrived and read the old row from the SRAM, although
+       reads were said to take the youngest copy.
+     - low
+     - The specification gives the window. A lookup sees the merged row from the
+       second cycle after the RMW read, and the old row before that.
+     - visibility (a lookup in each of the three cycles around an RMW read)
+   * - R9
+     - A tight one-request loop entered with about 24 updates for earlier rows
+       outstanding. The loop's banks have no free cycle, each queued command waits
+       32 cycles for a claim, the queues fill, upd_ready (which needs room in every
+       bank) falls to about 0.13 updates per cycle, and req_ready drops at every
+       claim.
+     - high
+     - Each macro keeps a clean copy of the last row it read for a lookup. The
+       loop's lookups hit it, which leaves the macro free for RMW reads and
+       drains. Claims remain the bound.
+     - loop, workload (loop phases)
+   * - R10
+     - BIST started with commands queued or in flight. If the banks drop them and
+       the spine keeps its counts, credits are lost and upd_ready stays low. If
+       the spine reloads and the banks also return credits, a queue overflows.
+     - high
+     - Banks drop queued and arriving commands without credits, and the spine
+       ignores credits during BIST and reloads every count when it ends.
+     - config (BIST start in mid-traffic, then updates to every bank, no queue
+       overflow)
+
+2 Items Found Sound
+===================
+
+The metadata (96 bits) and update packet (160 bits) field sums, the six-cycle
+stage count, the steering of the pair to different banks and of each update to its
+bank, the macro area (4,565 um2 per bank), a column of three macros (126 um)
+within the bank height, the 8 um channel, the single-cycle read (about 620 ps of
+about 1,100 ps available), the port budgets, March C- in 2,560 cycles, chains of
+at most 180 flops, the 2% and 1% IR-drop split and the cell estimates were
+recomputed and found sound.

@@ -1,0 +1,819 @@
+.. =============================================================================
+.. specification.rst
+.. Tobago-BPU architecture, behaviour and physical plan
+.. =============================================================================
+
+==========================
+Tobago-BPU Specification
+==========================
+
+1 Design
+========
+
+Tobago-BPU is the branch direction predictor of the server core's front end. It
+accepts one request per cycle carrying two fetch-block addresses and returns two
+predictions of four branch slots each, registered exactly six cycles after the
+request. It is a TAGE predictor with six tagged tables of geometric history
+length (T1 to T6) and a base table (T0). Every table is interleaved across four
+banks, and all seven rows that one block reads lie in one bank. The two blocks of
+a request are always steered to different banks, so a single-ported bank serves
+at most one lookup per cycle. Updates from branch resolution are read-modify-writes
+(RMW) that use the macro cycles no lookup needs.
+
+Interleaved single-ported banks are used instead of mirrored arrays or dual-ported
+cells because they cost the least area for two accesses per cycle, as
+"Functional Principles of Cache Memory" (section on multiporting) explains.
+Steering the pair of blocks to different banks removes the bank conflict that the
+same section names as the cost of interleaving.
+
+The design is implemented in ASAP7 with the kit's fakeram macros and is signed off
+at SS 0.63 V 100 C with 5% OCV, with hold also checked at FF. It has two levels.
+tobago_bank is a hardened partition placed four times (u_bank_0 to u_bank_3).
+tobago_bpu is the top and holds the spine logic flat with the four bank instances.
+The ports and every field seen at them are given in the Tobago-BPU interface
+document.
+
+1.1 Units
+---------
+
+Each unit is one module. The spine units sit flat in the top.
+
+=======  ==========================  =====================================================
+Level    Module                      Function
+=======  ==========================  =====================================================
+top      tobago_bpu                  ports, port registers, bank instances
+spine    tobago_history              global history buffer, path history, folds, checkpoints
+spine    tobago_hash                 bank steering, row index and tag hashes of both blocks
+spine    tobago_request_xbar         lookups and update commands to their banks
+spine    tobago_return_xbar          bank responses back to their blocks
+spine    tobago_select               provider and alternate selection, metadata
+spine    tobago_update               update decode, bank commands, repair, credits
+spine    tobago_config               configuration decode, table enables, aging, status
+spine    tobago_bist                 March C- sequencer and initialization sweep
+spine    tobago_reset_sync           reset synchronizer wrapper
+spine    tobago_clock_mux            functional or scan clock select wrapper
+spine    tobago_clock_gate           clock gate wrapper of the kit cell
+bank     tobago_bank                 bank ports, port registers, macro scheduling
+bank     tobago_memory_collar        per macro: BIST mux and compare, scan observe
+bank     tobago_sram_256x64          wrapper of fakeram_256x64 (tagged tables)
+bank     tobago_sram_256x32          wrapper of fakeram7_256x32 (base table)
+bank     tobago_tag_compare          tag compare of the four slots of one table
+bank     tobago_writeback_buffer     write-back buffer, bypass match, clean rows
+bank     tobago_rmw                  command queue and row merge
+=======  ==========================  =====================================================
+
+1.2 Parameters
+--------------
+
+The main parameters are defined once, in tobago_pkg, for the whole RTL.
+
+===================  =============  ==============================================
+Parameter            Value          Meaning
+===================  =============  ==============================================
+ADDR_BITS            48             fetch-block address width
+META_BITS            96             metadata per block
+UPDATE_BITS          160            update channel width
+STATUS_BITS          32             status response width
+BANKS                4              bank partitions
+TABLES               6              tagged tables T1 to T6
+MACROS               7              macros per bank (T0 and T1 to T6)
+SLOTS                4              branch slots per block
+ROW_BITS             8              row index width (256 rows)
+TAG_BITS             12             tag width
+COUNTER_BITS         3              tagged counter width
+BASE_COUNTER_BITS    2              base counter width
+HISTORY_LENGTH       6 to 192       history length of T1 to T6 (section 3.2)
+HISTORY_BUFFER       384            global history buffer length
+PATH_BITS            16             path history width
+CHECKPOINTS          64             repair checkpoints
+WRITEBACK_DEPTH      16 (8 to 24)   write-back buffer entries per bank
+COMMAND_QUEUE_DEPTH  4              update commands queued per bank
+CLAIM_WAIT           32             cycles before a waiting command claims a cycle
+BANK_SCAN_CHAINS     set at synth   scan chains per bank (section 11.2)
+SPINE_SCAN_CHAINS    set at synth   scan chains of the spine (section 11.2)
+===================  =============  ==============================================
+
+Throughout this document edge N is a rising edge of clk, and cycle N is the clock
+period that begins at edge N. A request accepted at edge A is request A. Bit
+ranges are written [msb:lsb].
+
+2 Prediction Pipeline
+=====================
+
+2.1 Stages
+----------
+
+A request is accepted at edge A into the request register (P0). Its two
+predictions are registered at the outputs at edge A+6 with pred_valid set. The
+pipeline never stalls and has no back-pressure from the outputs. The stages are
+listed below.
+
+=====  =======  ==============  ===================================================
+Stage  Cycle    Place           Work, registered at the end of the cycle
+=====  =======  ==============  ===================================================
+P0     edge A   spine, north    request register
+P1     A        spine           path history, folds, steering, rows and tags of
+                                both blocks, checkpoint allocation (edge A+1)
+P2     A+1      spine to bank   request crossbar into the bank lookup register
+                                (edge A+2)
+P3     A+2      bank            macro scheduling, bypass match, address through the
+                                collar, SRAM capture at edge A+3
+P4     A+3      bank            SRAM data, bypass mux, tag compare, bank response
+                                register (edge A+4)
+P5     A+4      bank to spine   return crossbar into the spine (edge A+5)
+P6     A+5      spine, north    selection, prediction and metadata at the outputs
+                                (edge A+6), history bits appended at edge A+6
+=====  =======  ==============  ===================================================
+
+Two predictions leave in every cycle in which a request was accepted six cycles
+earlier. pred_valid is 0 in every other cycle, and the other prediction outputs
+are then 0.
+
+2.2 Request Acceptance
+----------------------
+
+req_ready is a register. It is 1 in normal operation and falls only during reset
+and the initialization sweep (section 10), during BIST (section 9) and for one
+cycle after each claim (section 7.4). Aging and a full update queue never hold
+req_ready low. The ready outputs in every state are listed in the Tobago-BPU
+interface document, section 6.
+
+3 History and Hashes
+====================
+
+3.1 Global History
+------------------
+
+The global history is a 384-bit circular buffer h[0..383] with a 9-bit head
+pointer (0 to 383). A bit is appended by writing h[head] and then setting head to
+(head+1) mod 384. The bit of age i is h[(head-1-i) mod 384], and age 0 is the
+newest bit.
+
+Every request that is not squashed appends two bits at edge A+6, first b0 (the OR
+of pred_taken_0) and then b1 (the OR of pred_taken_1), so b1 ends at age 0. The
+buffer keeps 384 bits because the longest history (192 bits) of the oldest
+repairable request must survive 64 younger requests of two bits each (320 bits).
+
+A request accepted at edge B therefore sees the bits of every non-squashed
+request accepted at or before edge B-6, and none later, because its P1 runs in
+cycle B and the appends of request B-6 happen at edge B.
+
+3.2 Folded History
+------------------
+
+The folds are computed in P1 from the registered buffer and head pointer. They
+keep no state of their own. For tagged table t with history length L and a fold
+of width W, bit j of the fold is the XOR of every history bit of age i with
+0 <= i < L and (i mod W) = j. Fold bits with no such i are 0.
+
+Each table uses three folds: the index fold I_t (W = 8), and the tag folds C_t
+(W = 12) and D_t (W = 11). The history lengths and the path history byte that
+enters each row index are listed below.
+
+=====  =================  =============
+Table  History length L   Path bits
+=====  =================  =============
+T1     6                  p[7:0]
+T2     12                 p[15:8]
+T3     24                 p[7:0]
+T4     48                 p[15:8]
+T5     96                 p[7:0]
+T6     192                p[15:8]
+=====  =================  =============
+
+3.3 Path History and Previous Address
+-------------------------------------
+
+The path history p is a 16-bit register. At edge A+1 it is shifted as below::
+
+    p = {p[13:0], a1[5:4] ^ a0[3:2]}
+
+Here a0 and a1 are req_addr_0 and req_addr_1 of request A. Request A's P1 uses
+the value of p before its own update. The register prev1 holds req_addr_1 of the
+last accepted request and is also written at edge A+1. Both reset to 0.
+
+3.4 Bank Steering
+-----------------
+
+Block 0 goes to bank_0 and block 1 to bank_1, computed in P1 from prev1 and p as
+they stand before request A's own update::
+
+    bank_0 = prev1[5:4] ^ prev1[9:8] ^ p[1:0] ^ p[5:4]
+    d      = a0[7:6] ^ a0[11:10], replaced by 2'b01 when it is 0
+    bank_1 = bank_0 ^ d
+
+Because d is never 0, the two blocks of a request never share a bank. Steering
+depends on the code path alone, so a loop sends every request to the same pair of
+banks (section 7 keeps updates moving in that case).
+
+3.5 Row Index and Tag
+---------------------
+
+The rows and tags of a block with address a (a0 for block 0, a1 for block 1) are
+computed as below::
+
+    row_t  = a[11:4] ^ a[19:12] ^ I_t ^ (t odd ? p[7:0] : p[15:8])    t = 1..6
+    tag_t  = a[15:4] ^ a[27:16] ^ C_t ^ {D_t, 1'b0}                    t = 1..6
+    base row   = a[13:6] ^ a[21:14]
+    base block = a[5:4]
+
+4 Tables and Prediction
+=======================
+
+4.1 Memories
+------------
+
+Each bank holds six fakeram_256x64 macros (T1 to T6) and one fakeram7_256x32
+macro (T0), so the design has 28 macros. The macros have no write mask, and every
+change of an entry is a read-modify-write of its whole row.
+
+4.2 Row Formats
+---------------
+
+A tagged row holds one 16-bit entry per slot, with the entry of slot s at bits
+[16s+15:16s]. The entry fields are given below.
+
+=======  =======  ==============================================
+Field    Bits     Meaning
+=======  =======  ==============================================
+tag      [11:0]   partial tag
+counter  [14:12]  3-bit direction counter, taken when counter >= 4
+useful   [15]     useful bit
+=======  =======  ==============================================
+
+A base row holds four blocks of four 2-bit counters. The counter of block k and
+slot s lies at bits [8k+2s+1:8k+2s] and predicts taken when it is 2 or more.
+
+A tagged entry has no valid bit. It hits when its tag equals tag_t, and a zeroed
+entry hits for tag 0.
+
+4.3 Selection
+-------------
+
+Selection runs in P6 for each block and slot s. A table t (1 to 6) hits when it is
+enabled and its entry's tag equals tag_t. The provider is the highest hitting
+table, or 0 (the base table) when none hits. The alternate is the next-highest
+hitting table, or 0.
+
+- pred_taken[s] is the prediction of the provider (counter bit 2 of a tagged
+  entry, bit 1 of a base counter).
+- pred_hit[s] is 1 when the provider is not 0.
+- The metadata keeps the provider of slot s and the prediction of the alternate
+  (the base counter's bit 1 when the alternate is 0).
+- The allocation candidate is the lowest enabled table above the largest provider
+  of the four slots, or 0 when there is none. Its tag is tag_t of that table for
+  this block, and 0 when the candidate is 0.
+
+Table enables are applied in P6 with the value held in cycle A+5. The metadata
+layout is given in the Tobago-BPU interface document, section 3.2. It carries
+everything that the update needs, so no history is looked up again at update
+time.
+
+5 Updates
+=========
+
+5.1 Update Channel
+------------------
+
+The 160-bit update channel carries four packet types: branch update, branch
+update with misprediction, configuration and status request. Their layouts are
+given in the Tobago-BPU interface document, section 4. A packet is accepted at
+edge U into the update register. A branch update becomes exactly one command to
+the bank named by its metadata, and type 1 also repairs the history (section 6).
+Configuration and status packets send no command.
+
+5.2 Branch Update Policy
+------------------------
+
+For each slot s with its resolved bit set, with d the resolved direction and p
+the provider from the metadata:
+
+- p = 0: the base counter (base row and block of the update's block address,
+  slot s) steps toward d and saturates at 0 and 3.
+- p > 0: the counter of entry (table p, row_p from the metadata, slot s) steps
+  toward d and saturates at 0 and 7. When bit 2 of the counter as read by the RMW
+  differs from the alternate prediction in the metadata, the useful bit is set to
+  1 if that counter bit equals d and to 0 otherwise. Otherwise the useful bit is
+  kept.
+
+The step and the useful rule apply whether or not the table is enabled.
+
+A branch update with misprediction (type 1) also allocates at the mispredicted
+slot m, with d = dir[m], when the allocation candidate a in the metadata is not 0
+and table a is enabled in cycle U. The entry (table a, row_a, slot m) is replaced
+by {tag = allocation tag, counter = 4 if d else 3, useful = 0} when its useful bit
+is 0. Otherwise only its useful bit is cleared. Slots whose resolved bit is 0 are
+not changed, except slot m by the allocation. Because the candidate lies above
+every slot's provider, the allocation never touches an entry that a counter step
+of the same update touches.
+
+The useful rule and the allocation depend on the entry as read by the RMW, so the
+bank applies them when it merges the row. The spine's command carries, per slot,
+the table, the direction and the alternate prediction (Tobago-BPU interface,
+section 5). A branch update that resolves no slot and allocates nothing still
+sends a command, and the bank returns its credit without a macro access.
+
+5.3 Credits
+-----------
+
+The spine keeps one credit count per bank, reset to COMMAND_QUEUE_DEPTH. It
+decrements the count when it sends a command to the bank and increments it on the
+bank's credit_return pulse. upd_ready is 1 only while every bank's count, less the
+commands already accepted for it and not yet sent, is at least 1, and while no
+initialization sweep, aging sweep or BIST runs. Because the bank of a packet is
+not known before it is accepted, upd_ready requires room in every bank, including
+for configuration and status packets.
+
+6 History Repair
+================
+
+6.1 Checkpoints
+---------------
+
+The repair buffer holds 64 checkpoints, one per accepted request, allocated in
+order in P1. A 7-bit sequence counter starts at 0 after reset and increments for
+every accepted request, squashed or not. Request A takes entry k = sequence mod
+64 and the sequence bit q = sequence[6], and both go into its metadata. Entry k
+holds:
+
+- the path history after request A's own update (the value that the next request
+  uses), written at edge A+1
+- the head pointer before request A's two bits, written at edge A+6 (for a
+  squashed request, the head as it stands at edge A+6)
+- the sequence bit q, written at edge A+1
+
+The entries have no reset. An update that carries metadata of a prediction
+returned before the last reset is outside the integration rules (Tobago-BPU
+interface, section 8).
+
+6.2 Repair
+----------
+
+A type 1 update accepted at edge U reads entry k and compares its sequence bit
+with q from the metadata.
+
+- Match: at edge U+2 the head pointer and the path history are loaded from the
+  entry. Then, in order, b0 from the metadata is appended when the block bit is 1
+  (block 1 was mispredicted), and dir[m] is appended. One or two bits are appended
+  in all.
+- Mismatch (stale checkpoint): at edge U+2 every history bit, the head pointer
+  and the path history are cleared to 0, and the stale repair count of status
+  page 1 increments, saturating at 255.
+
+prev1 is never changed by a repair. The repair's load of the path history at edge
+U+2 takes precedence over the path update of a request accepted at edge U+1, and
+prev1 still takes that request's req_addr_1. Repairs never hold req_ready or
+upd_ready low.
+
+6.3 Squash
+----------
+
+Every request accepted at or before edge U+1 that has not appended its bits by
+edge U+1 appends none. These are the requests accepted at edges U-4 to U+1. They
+still return their predictions, computed with the history as it stood. Requests
+accepted at edge U+2 or later see the repaired history and path. Two repairs
+accepted at consecutive edges each take effect two edges later, in order, and the
+later one decides the final state.
+
+7 Bank Scheduling and Visibility
+================================
+
+7.1 Write-Back Buffer and Clean Rows
+------------------------------------
+
+Each bank holds a write-back buffer of WRITEBACK_DEPTH row writes, each with its
+macro, row and data (64 bits, or 32 for T0). A lookup or an RMW read of a
+(macro, row) takes the youngest buffered copy of that row. The buffer drains into
+the SRAM oldest first per macro. A drain writes the same data that a read would
+take from the buffer, so a drain never changes the value that any read returns.
+
+Each macro also keeps one clean row, the last row that it read from the SRAM for a
+lookup, with its row index. A lookup or an RMW read of that row takes the clean
+copy and needs no SRAM access, so a loop that reads the same rows leaves its
+macros free. The clean row is dropped when a write to that row enters the buffer,
+and every clean row is dropped when bist_active rises.
+
+7.2 Macro Priority
+------------------
+
+Every macro is scheduled on its own in each P3 cycle. The priority is:
+
+1. the lookup's read, which is not needed when the row is buffered or is the
+   clean row
+2. the queue head's RMW read for that macro, which shares the lookup's read when
+   both address the same row and needs no access when the row is buffered or is
+   the clean row
+3. the drain of the oldest buffered write for that macro
+
+Only the queue head sends RMW reads, so the commands of one bank are applied in
+acceptance order. An RMW read in P3 cycle c has its data in cycle c+1, where the
+merge runs, and the merged row enters the buffer at edge c+2. A second RMW read of
+the same (macro, row) is not sent before cycle c+2, so it merges with the
+buffered result and no update is lost. A command leaves the queue when every
+macro it touches has been read and merged, and the bank registers credit_return
+at the same edge as the last merged row enters the buffer. When the buffer is
+full, RMW reads wait for a drain.
+
+7.3 Visibility
+--------------
+
+A lookup whose P3 is in cycle c+2 or later sees the merged row of an RMW read in
+P3 cycle c. A lookup whose P3 is in cycle c or c+1 sees the row as it was before
+that update. With an idle bank (empty queue and no lookup of another row on the
+macro) the command of an update accepted at edge U reaches the bank at edge U+2
+and its RMW read is in cycle c = U+2, so the update is seen by requests accepted
+at edge U+2 or later. The outcomes at the ports are listed in the Tobago-BPU interface
+document, section 7.
+
+7.4 Claims
+----------
+
+When the queue head has sent no RMW read for CLAIM_WAIT (32) consecutive cycles,
+the bank pulses credit_claim once. The spine holds req_ready low for exactly one
+cycle, which gives every bank a P3 cycle with no lookup. The bank does not claim
+again for the same head until that cycle has passed. In a full buffer the free
+cycle drains a buffered write, and in that way every bank keeps making progress
+under any lookup pattern.
+
+If credit_claim is registered by the bank at edge K, the spine registers it at
+edge K+1 and req_ready is 0 from edge K+2 to edge K+3. Claims from several banks
+in the same cycle give one low cycle. The claim count of status page 1 counts the
+cycles in which req_ready was held low for a claim, saturating at 255.
+
+8 Configuration, Aging and Status
+=================================
+
+8.1 Table Enables
+-----------------
+
+The six table enables reset to 1. A configuration packet accepted at edge C with
+its write bit set writes the enables at edge C+2. Predictions registered at edge
+C+3 or later use them, and updates accepted at edge C+2 or later use them for the
+allocation check. A disabled table neither provides nor receives an allocation,
+but its counters and useful bits are still updated.
+
+8.2 Aging
+---------
+
+A configuration packet accepted at edge C with the aging bit set starts a sweep
+that clears every useful bit of T1 to T6 in every bank. The sweep sends one aging
+command per row, rows 0 to 255 in order, to all four banks in the same cycle, and
+a command is sent only when every bank has a credit. Each command is an RMW of the
+six tagged macros at that row, through the same queue and buffer as updates.
+upd_ready is 0 from edge C+1 until the command of row 255 has been sent. req_ready
+is not affected, apart from claims.
+
+8.3 Status
+----------
+
+A status request accepted at edge S gives status_valid = 1 with status_data at
+edge S+2 for exactly one cycle. The response holds the state as it stands in cycle
+S+1, so it includes the effect of every earlier packet. The pages are given in the
+Tobago-BPU interface document, section 4.4.
+
+8.4 One Packet With Several Starts
+----------------------------------
+
+A configuration packet may set the enable write, aging and BIST bits together. The
+enables are always written. When the BIST bit is set, BIST runs and the aging bit
+is ignored, because BIST leaves every useful bit at 0.
+
+9 Memory BIST and Initialization
+================================
+
+9.1 March C-
+------------
+
+BIST runs March C- on all 28 macros at once. The sequencer broadcasts one
+operation per cycle to every bank, and the pattern bit is replicated over the
+word. The elements are given below, with addresses 0 to 255.
+
+=======  =========  ===========  ==========
+Element  Order      Operations   Cycles
+=======  =========  ===========  ==========
+M0       up         w0           256
+M1       up         r0, w1       512
+M2       up         r1, w0       512
+M3       down       r0, w1       512
+M4       down       r1, w0       512
+M5       up         r0           256
+=======  =========  ===========  ==========
+
+The run takes 2,560 operations. A BIST operation registered at the bank port at
+edge X is captured by the SRAM at edge X+1. A read's data is compared with the
+pattern in cycle X+1, and a mismatch sets the macro's sticky fail flag at edge
+X+2.
+
+9.2 BIST Run
+------------
+
+A configuration packet with the BIST bit set, accepted at edge C, starts a run.
+
+1. req_ready and upd_ready are 0 from edge C+1.
+2. The sequencer waits until every lookup in flight has left the banks.
+3. It pulses bist_clear to clear the fail flags and sets bist_active, which gives
+   the sequencer every macro through the collars.
+4. Every bank discards its queued commands, the commands that arrive while
+   bist_active is 1, and its buffered writes. No credit is returned for them.
+5. The 2,560 operations run.
+6. bist_active is cleared, every credit count is reloaded to COMMAND_QUEUE_DEPTH,
+   and both ready outputs rise.
+
+The spine ignores credit_return from edge C+1 until the reload, so no count can
+exceed the queue depth and none is lost. Every request accepted before the ready
+outputs fall returns its prediction. Predictions made while updates were pending
+may use counters in any state. Every table holds zeros after the run, the done bit
+of status page 0 is set, and the pass bit is set when no fail flag is set.
+
+The bench measures bist_cycles, the number of cycles from edge C to the first edge
+at which upd_ready is 1 again. It is expected at about 2,570 and must be at most
+3,500, the specification's limit.
+
+9.3 Collar
+----------
+
+Each macro has a tobago_memory_collar. The bist_active register selects the SRAM
+address, write enable, write data and chip enable from the sequencer or from the
+bank's scheduler. The collar compares a BIST read's data with the replicated
+pattern in the cycle after the SRAM captures it and sets the sticky fail flag on a
+mismatch. bist_clear clears the flag. For scan, an 8-bit compactor register
+captures the XOR of slices of the SRAM input pins while test_mode is 1, and in
+test_mode the read data seen by the logic is the compactor word replicated. In
+that way the logic on both sides of the macro is controllable and observable by
+scan.
+
+9.4 Initialization Sweep
+------------------------
+
+After the internal reset releases, the sequencer writes zeros to every row of
+every macro, one row per cycle for 256 cycles, with bist_active high. Both ready
+outputs then rise together. The sweep performs no read and leaves every fail flag
+at 0.
+
+10 Clocks and Reset
+===================
+
+10.1 Clocks
+-----------
+
+clk runs at 850 MHz (1,176 ps). scan_clk runs at 100 MHz and is asynchronous to
+clk. tobago_clock_mux selects scan_clk while test_mode is 1, and its output clocks
+every flop and every macro of the spine and of all four banks. test_mode is static
+in every mode. The design has exactly one functional clock domain, and no signal
+crosses between clk and scan_clk in operation.
+
+10.2 Reset
+----------
+
+rst_n is asynchronous and must be low for at least two clk cycles.
+tobago_reset_sync synchronizes it with two flops into sync_rst_n. The spine
+registers sync_rst_n once more, and each bank registers its own sync_rst_n port
+once, so every flop of the design takes its reset from the same register depth.
+No flop has an asynchronous reset, because the kit's scan flop has none.
+
+The req_ready and upd_ready registers are the one exception. They are cleared by
+sync_rst_n itself, one stage ahead of every other flop, so that they are already
+0 in the cycle in which the internal reset is asserted and no transfer completes
+while the logic behind the port is in reset.
+
+Let edge 1 be the first rising edge of clk at which the synchronizer's first stage
+captures the new value of rst_n.
+
+- Assertion: the internal reset is asserted after edge 3, and every flop loads its
+  reset value at edge 4 and later. req_ready and upd_ready are 0 from edge 3. A
+  transfer completed at edges 1 to 3 is accepted and then lost, and no prediction
+  or status response due at edge 4 or later is delivered.
+- Release: the internal reset is released after edge 3. The initialization sweep
+  then runs for 256 cycles, and req_ready and upd_ready rise together at edge 259.
+  The first transfer can complete at edge 260.
+
+The reset latency is therefore 3 cycles. The ready outputs are registered high
+at exactly the 259th rising edge of clk after rst_n rises, counting the first
+edge that sees rst_n high as the first. The reset bench measures this count and
+offers an access in the first cycle in which the ready outputs are 1.
+
+A reset of the clk domain is a reset of the whole block, because clk is the only
+functional clock domain. scan_clk carries no state of its own and needs no reset.
+Reset clears the history buffer, head pointer, path history, prev1, the sequence
+counter, the queues, the write-back buffers, the clean rows, the fail flags and
+the done and pass bits, the stale repair and claim counts, and sets the table
+enables to 1 and every credit count to COMMAND_QUEUE_DEPTH. The tables are zeroed
+by the sweep. The checkpoint entries are not reset (section 6.1).
+
+11 Modes, Scan and Clock Gates
+==============================
+
+11.1 Modes
+----------
+
+Sign-off times three modes. Each sets test_mode and scan_en by case analysis. The
+collar select is left free in func, so its switch at the start and end of BIST and
+of the sweep is timed at 850 MHz, and it is held at BIST in bist.
+
+=====  =========  =======  ==============  ========  ========
+Mode   test_mode  scan_en  Collar select   Clock     Period
+=====  =========  =======  ==============  ========  ========
+func   0          0        free            clk       1.176 ns
+bist   0          0        BIST            clk       1.176 ns
+shift  1          1        free            scan_clk  10 ns
+=====  =========  =======  ==============  ========  ========
+
+In shift the bank's clk port carries scan_clk, and the bank's shift constraints
+name that clock scan_clk.
+
+11.2 Scan
+---------
+
+Scan flops are swapped in after the floorplan and stitched by location after the
+first global placement. Each partition has its own chains, and no chain leaves its
+partition. The chain counts BANK_SCAN_CHAINS and SPINE_SCAN_CHAINS are set at the
+first synthesis so that no chain holds more than 180 flops, which leaves margin to
+the specification's limit of 200. scan_in and scan_out of each level are declared
+in the RTL with the outputs tied low. The top's scan ports carry the four banks'
+chains first (bank 0 in the lowest bits) and the spine's chains last.
+
+11.3 Clock Gates
+----------------
+
+Clock gates sit behind tobago_clock_gate on the write-back buffer entries, the
+checkpoint entries and the BIST sequencer. The gate's test enable is scan_en, so
+every gated flop shifts in shift mode.
+
+12 Floorplan
+============
+
+12.1 Bank Outline
+-----------------
+
+The bank is drawn as a west bank with every port on its east edge. Lookup and
+response pins take the north half of that edge, and update, BIST, reset and scan
+pins take the south half. The macros stand in three columns against the west edge
+with their pins facing east: T1 to T3 at the far edge, T4 to T6 next, and T0
+nearest the logic. Each column's collars and tag compares sit in the channel east
+of it, and the write-back buffer, queue and port registers fill the strip along
+the east edge.
+
+Starting utilization is the standard-cell area after scan insertion, before the
+clock tree and repair, over the core area outside the macros and their halos. It
+is 56%. The outline is derived from the estimates below, with a halo of 2 um on
+every macro side that faces standard cells.
+
+============================================  ===============
+Item                                          Value
+============================================  ===============
+standard cells per bank (estimate)            3,100 um2
+fakeram_256x64, 16.72 x 42.00 um, six         4,213 um2
+fakeram7_256x32, 8.36 x 42.00 um, one         351 um2
+macros per bank                               4,565 um2
+cell region at 56% (3,100 / 0.56)             5,536 um2
+outline before halos (5,536 + 4,565)          10,101 um2
+halos (2 um, three columns)                   1,131 um2
+outline with halos                            11,232 um2
+bank height (three macros of 42 um, margins)  135.0 um
+bank width (11,232 / 135)                     83.2 um
+============================================  ===============
+
+Before halos the outline is about 75 by 135 um. A column of three macros is 126 um
+high and leaves 4.5 um above and below within the bank. The sign-off command's
+utilization counts the macros and reads about 73%. The project's own check
+measures the figure defined here. All sizes in this section are estimates until
+the first placement measures the cell area.
+
+12.2 Die and Spine
+------------------
+
+The die is a north-south spine between two columns of banks. u_bank_0 (north-west)
+and u_bank_1 (south-west) are placed R0. u_bank_2 (north-east) and u_bank_3
+(south-east) are their mirror images (MY), so every bank's port edge faces the
+spine. The die is derived below.
+
+============================================  ===============
+Item                                          Value
+============================================  ===============
+spine width                                   30.0 um
+channel between the two banks of a side       8.0 um (at most 10)
+core width (83.2 + 30.0 + 83.2)               196.4 um
+core height (135.0 + 8.0 + 135.0)             278.0 um
+die margin, east and west                     0.8 um
+die margin, north and south                   1.0 um
+die                                           198.0 x 280.0 um
+die area                                      0.0554 mm2
+============================================  ===============
+
+The spine is 30 um wide because it carries every crossbar wire and every top pin,
+not because of its cells. Its 14,000 cells need about 2,000 um2 against 8,340 um2
+of spine area. The request register and the prediction registers sit at the north
+end of the spine, the update register at the south end, and the return registers
+between the north banks and the die centre. The channels between banks are plain
+channels and hold no cells.
+
+12.3 Pins and Layers
+--------------------
+
+Banks block M1 to M6, and the top has no horizontal signal layer above M6 (M7 is
+vertical). Every top pin therefore lies within the spine's span, on M5 and M7. The
+north edge carries req_* and pred_* (307 pins). The south edge carries upd_*,
+status_*, clk, scan_clk, rst_n, test_mode, scan_en and the scan ports (200 pins
+plus two per scan chain). Split over two layers this is one pin per 0.2 um at the
+north edge, against track pitches of 0.048 um (M5) and 0.064 um (M7). If the
+congestion map shows the spine's ends overfull, a pin strip of at most 8 um along
+the die edge is added instead.
+
+Banks route on M2 to M6. The top routes signals up to M7, and M8 and M9 carry the
+top's power mesh. A bank's grid ends in M6 straps that are its power pins, and the
+top joins them with stacked vias from M8.
+
+13 Budgets
+==========
+
+13.1 Top Ports
+--------------
+
+The top's port budgets are measured against the mean clock arrival at the port
+registers. The internal share is what remains of the period after the external
+delay and the 35 ps setup uncertainty.
+
+=================================  ========  ==========  ==============
+Ports                              External  Internal    Direction
+=================================  ========  ==========  ==============
+req_valid, req_addr_0, req_addr_1  530 ps    611 ps      input
+upd_valid, upd_data                645 ps    496 ps      input
+pred_*, req_ready                  590 ps    551 ps      output
+status_*, upd_ready                470 ps    671 ps      output
+rst_n, test_mode, scan_en          530 ps    611 ps      input
+every port in shift                4.0 ns    5.965 ns    both
+=================================  ========  ==========  ==============
+
+req_ready takes the prediction budget and upd_ready the status budget, because
+each goes to the unit on its own edge. Every top input meets a port register next
+to its pin, and every output leaves from one.
+
+13.2 Bank Ports
+---------------
+
+The bank has one set of budgets, valid in both mirrored orientations because its
+pins always face the spine and the wire to the spine has the same length either
+way. Inputs from the spine arrive at 55% of the period (647 ps), and outputs must
+leave by 40% of the period (470 ps). Every bank port meets a port register on
+both sides, so each boundary path is one register, a buffered wire and one
+register. The available time is 1,176 ps less 35 ps uncertainty, with the cell and
+wire delays derated by 5%. The figures below are estimates for the slow corner.
+
+==============================================  =============  =============
+Path part                                       Spine to bank  Bank to spine
+==============================================  =============  =============
+register clock to output                        70 ps          70 ps
+crossbar mux levels                             80 ps          80 ps
+buffered wire, about 100 um                     150 ps         150 ps
+register setup                                  30 ps          30 ps
+sum, derated 5%                                 347 ps         347 ps
+available (1,176 ps less 35 ps)                 1,141 ps       1,141 ps
+==============================================  =============  =============
+
+In the spine-to-bank direction the spine's share (clock to output, crossbar and
+wire, 315 ps derated) fits within the 647 ps arrival time, and the bank's share
+(setup and input buffering) fits within the remaining 494 ps. In the bank-to-spine
+direction the bank's share (clock to output and output buffering, about 105 ps
+derated) fits within 470 ps, and the remaining 671 ps covers the wire, the return
+crossbar and the spine's setup. The margins are wide on purpose, because the
+macro read path, not the boundary, is the bank's critical path.
+
+13.3 Static IR Drop
+-------------------
+
+The specification's limit of 3% static IR drop per rail is divided between the
+levels, because their drops add. The top takes 2% and each bank 1%. The macro
+power figures below are given by the requirements, and the figures based on them
+are estimates.
+
+====================================  ============  ============
+Item                                  Bank          Top
+====================================  ============  ============
+limit                                 1%            2%
+limit at 0.63 V                       6.3 mV        12.6 mV
+fakeram_256x64                        6 x 4 mW      24 x 4 mW
+fakeram7_256x32                       1 x 2 mW      4 x 2 mW
+macro power carried by the grid       26 mW         104 mW
+macro current at 0.63 V               41 mA         165 mA
+====================================  ============  ============
+
+The standard-cell power is taken from the sustained workload's activity and is
+added to the macro power in the grid analysis of each level.
+
+13.4 Cell Counts
+----------------
+
+The planned sizes are 22,000 cells per bank and 14,000 in the spine, about
+102,000 in all. The write-back buffer depth moves the bank's size the most.
+WRITEBACK_DEPTH is chosen within 8 to 24 at the first synthesis to come nearest
+22,000 cells per bank, with 16 as the starting value. The sign-off configuration
+sets the cell count at 44,000 for the bank and 28,000 for the top, twice the
+planned sizes, and its size check allows 1.5 times that setting.
+
+14 References
+=============
+
+- "Functional Principles of Cache Memory", section on multiporting. Interleaved
+  single-ported banks against multiported cells and mirrored arrays.
+- "Dual Data Cache Retrospective". Background on splitting a cache into parts
+  with different access patterns.
