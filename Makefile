@@ -1,0 +1,153 @@
+# =============================================================================
+# Makefile
+# Synthesis, layout and views of Tobago-BPU
+# =============================================================================
+
+include tools/tools.mk
+
+OPENROAD      ?= openroad
+BANK          := build/bank
+
+BANK_RTL      := rtl/tobago_pkg.sv \
+                 rtl/tobago_clock_gate.sv \
+                 rtl/tobago_sram_256x64.sv \
+                 rtl/tobago_sram_256x32.sv \
+                 rtl/tobago_tag_compare.sv \
+                 rtl/tobago_memory_collar.sv \
+                 rtl/tobago_writeback_buffer.sv \
+                 rtl/tobago_rmw.sv \
+                 rtl/tobago_bank.sv
+
+LAYOUT_SETUP  := flow/common/libraries.tcl flow/common/technology.tcl
+
+.PHONY: all synth-bank floorplan-bank place-bank views-bank picture-bank ci-flow clean-bank FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: place-bank views-bank
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stage has a stamp with a hash of its inputs, which is rewritten only
+# when the hash changes, and the stage depends on the stamp alone.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Bank synthesis
+# -----------------------------------------------------------------------------
+synth-bank: $(BANK)/synth.v
+
+$(BANK)/synth.hash: $(BANK_RTL) tools/synth.tcl constraints/tobago_bank_flow.sdc FORCE
+	$(stamp)
+
+$(BANK)/synth.v: $(BANK)/synth.hash
+	$(SYNTH_SCRIPT) bank $(BANK) $(BANK_RTL) > $(BANK)/synth.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Bank floorplan, scan swap and power grid
+# -----------------------------------------------------------------------------
+floorplan-bank: $(BANK)/pdn.odb
+
+$(BANK)/floorplan.hash: $(BANK)/synth.v flow/bank/floorplan.tcl $(LAYOUT_SETUP) FORCE
+	$(stamp)
+
+$(BANK)/floorplan.odb: $(BANK)/floorplan.hash
+	$(PNR) -log $(BANK)/floorplan.log flow/bank/floorplan.tcl
+
+$(BANK)/scan.hash: $(BANK)/floorplan.odb flow/bank/scan.tcl flow/common/scan_swap.tcl $(LAYOUT_SETUP) FORCE
+	$(stamp)
+
+$(BANK)/scan.odb: $(BANK)/scan.hash
+	$(PNR) -log $(BANK)/scan.log flow/bank/scan.tcl
+
+$(BANK)/pdn.hash: $(BANK)/scan.odb flow/bank/pdn.tcl $(LAYOUT_SETUP) FORCE
+	$(stamp)
+
+$(BANK)/pdn.odb: $(BANK)/pdn.hash
+	$(PNR) -log $(BANK)/pdn.log flow/bank/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Bank placement and scan stitch
+# -----------------------------------------------------------------------------
+place-bank: $(BANK)/timing_place.rpt
+
+$(BANK)/global.hash: $(BANK)/pdn.odb flow/bank/place.tcl flow/common/scan_stitch.tcl $(LAYOUT_SETUP) constraints/tobago_bank_flow.sdc FORCE
+	$(stamp)
+
+$(BANK)/global.odb $(BANK)/global.def $(BANK)/global.v &: $(BANK)/global.hash
+	$(PNR) -log $(BANK)/global.log flow/bank/place.tcl
+
+$(BANK)/detail.hash: $(BANK)/global.odb flow/bank/detail.tcl $(LAYOUT_SETUP) constraints/tobago_bank_flow.sdc FORCE
+	$(stamp)
+
+$(BANK)/detail.odb $(BANK)/detail.def $(BANK)/detail.v &: $(BANK)/detail.hash
+	$(PNR) -log $(BANK)/detail.log flow/bank/detail.tcl
+
+# -----------------------------------------------------------------------------
+# Bank timing after placement
+# -----------------------------------------------------------------------------
+$(BANK)/timing_%.hash: $(BANK)/detail.odb flow/bank/timing.tcl $(LAYOUT_SETUP) constraints/tobago_bank_%.sdc FORCE
+	$(stamp)
+
+$(BANK)/timing_%.rpt: $(BANK)/timing_%.hash
+	MODE=$* $(PNR) -log $(BANK)/timing_$*.log flow/bank/timing.tcl
+
+$(BANK)/timing_place.rpt: $(BANK)/timing_func.rpt $(BANK)/timing_bist.rpt
+	head -q -n 1 $^ > $@
+
+# -----------------------------------------------------------------------------
+# Bank views for the top level
+# -----------------------------------------------------------------------------
+views-bank: $(BANK)/tobago_bank.lef $(BANK)/tobago_bank_slow.lib $(BANK)/tobago_bank_fast.lib
+
+$(BANK)/views_%.hash: $(BANK)/detail.odb flow/bank/views.tcl $(LAYOUT_SETUP) constraints/tobago_bank_flow.sdc FORCE
+	$(stamp)
+
+$(BANK)/tobago_bank_fast.lib: $(BANK)/views_fast.hash
+	CORNER=fast $(PNR) -log $(BANK)/views_fast.log flow/bank/views.tcl
+
+$(BANK)/tobago_bank_slow.lib $(BANK)/tobago_bank.lef &: $(BANK)/views_slow.hash
+	CORNER=slow $(PNR) -log $(BANK)/views_slow.log flow/bank/views.tcl
+
+# -----------------------------------------------------------------------------
+# Bank picture
+# -----------------------------------------------------------------------------
+# The router draws no pictures, so the open tool renders the placed DEF.
+picture-bank: $(BANK)/bank.png
+
+$(BANK)/picture.hash: $(BANK)/detail.def flow/bank/picture.tcl flow/common/technology.tcl FORCE
+	$(stamp)
+
+$(BANK)/bank.png: $(BANK)/picture.hash
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/bank/picture.tcl > $(BANK)/picture.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# The bank through global placement and scan stitch, then the equivalence of
+# that netlist with the RTL.
+ci-flow: $(BANK)/equivalence.pass
+
+$(BANK)/equivalence.hash: $(BANK)/global.v $(BANK)/synth.v $(BANK_RTL) $(EQUIV_BANK) FORCE
+	$(stamp)
+
+$(BANK)/equivalence.pass: $(BANK)/equivalence.hash
+	$(EQUIV_BANK) $(BANK)/global.v $(BANK)/stages $(BANK_RTL) > $(BANK)/equivalence.log 2>&1
+	touch $@
+
+clean-bank:
+	rm -rf $(BANK)
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Top level and checks
+# -----------------------------------------------------------------------------
+-include flow/top/top.mk
+-include ci.mk

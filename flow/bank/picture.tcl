@@ -1,0 +1,12 @@
+# =============================================================================
+# picture.tcl
+# Bank layout picture from the placed DEF
+# =============================================================================
+
+source flow/common/technology.tcl
+read_def build/bank/detail.def
+
+save_image -resolution 0.05 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  build/bank/bank.png
