@@ -109,9 +109,12 @@ The faults and their coverage are listed below.
        bank) falls to about 0.13 updates per cycle, and req_ready drops at every
        claim.
      - high
-     - Each macro keeps a clean copy of the last row it read for a lookup. The
-       loop's lookups hit it, which leaves the macro free for RMW reads and
-       drains. Claims remain the bound.
+     - Each macro keeps clean copies of the last two rows it read for lookups.
+       The lookups of a one-request or two-request loop hit them, which leaves
+       the macro free for RMW reads and drains. Claims remain the bound. A single
+       clean row was not enough: the workload's two-request loop alternates two
+       rows in a shared bank, and one claim held it at 1.999 predictions per
+       cycle.
      - loop, workload (loop phases)
    * - R10
      - BIST started with commands queued or in flight. If the banks drop them and

@@ -305,7 +305,7 @@ independent, and their relative order is free.
 ----------------------------
 
 A drain writes the buffered row that every read of that row would take anyway.
-Whether an RMW read or a lookup meets the row in the buffer, in the clean row or
+Whether an RMW read or a lookup meets the row in the buffer, in a clean row or
 in the SRAM, before, during or after its drain, it reads the same value. The order
 is free and has no visible outcome.
 

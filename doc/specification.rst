@@ -86,11 +86,11 @@ HISTORY_LENGTH       6 to 192       history length of T1 to T6 (section 3.2)
 HISTORY_BUFFER       384            global history buffer length
 PATH_BITS            16             path history width
 CHECKPOINTS          64             repair checkpoints
-WRITEBACK_DEPTH      16 (8 to 24)   write-back buffer entries per bank
+WRITEBACK_DEPTH      15 (8 to 24)   write-back buffer entries per bank
 COMMAND_QUEUE_DEPTH  4              update commands queued per bank
 CLAIM_WAIT           32             cycles before a waiting command claims a cycle
-BANK_SCAN_CHAINS     set at synth   scan chains per bank (section 11.2)
-SPINE_SCAN_CHAINS    set at synth   scan chains of the spine (section 11.2)
+BANK_SCAN_CHAINS     18             scan chains per bank (section 11.2)
+SPINE_SCAN_CHAINS    24             scan chains of the spine (section 11.2)
 ===================  =============  ==============================================
 
 Throughout this document edge N is a rising edge of clk, and cycle N is the clock
@@ -387,22 +387,25 @@ macro, row and data (64 bits, or 32 for T0). A lookup or an RMW read of a
 the SRAM oldest first per macro. A drain writes the same data that a read would
 take from the buffer, so a drain never changes the value that any read returns.
 
-Each macro also keeps one clean row, the last row that it read from the SRAM for a
-lookup, with its row index. A lookup or an RMW read of that row takes the clean
-copy and needs no SRAM access, so a loop that reads the same rows leaves its
-macros free. The clean row is dropped when a write to that row enters the buffer,
-and every clean row is dropped when bist_active rises.
+Each macro also keeps two clean rows, the last two distinct rows that lookups
+read on it from the SRAM or the buffer, each with its row index. A lookup of
+another row replaces an empty clean row, or else the one used least recently. A
+lookup or an RMW read of a clean row takes the clean copy and needs no SRAM
+access, so a loop of one or two requests leaves its macros free after its first
+pass. A buffered copy of the row is taken in preference to a clean row. A clean
+row is dropped when a write to that row enters the buffer, and every clean row is
+dropped at reset and when bist_active rises.
 
 7.2 Macro Priority
 ------------------
 
 Every macro is scheduled on its own in each P3 cycle. The priority is:
 
-1. the lookup's read, which is not needed when the row is buffered or is the
+1. the lookup's read, which is not needed when the row is buffered or is a
    clean row
 2. the queue head's RMW read for that macro, which shares the lookup's read when
    both address the same row and needs no access when the row is buffered or is
-   the clean row
+   a clean row
 3. the drain of the oldest buffered write for that macro
 
 Only the queue head sends RMW reads, so the commands of one bank are applied in
@@ -628,7 +631,8 @@ Scan flops are swapped in after the floorplan and stitched by location after the
 first global placement. Each partition has its own chains, and no chain leaves its
 partition. The chain counts BANK_SCAN_CHAINS and SPINE_SCAN_CHAINS are set at the
 first synthesis so that no chain holds more than 180 flops, which leaves margin to
-the specification's limit of 200. scan_in and scan_out of each level are declared
+the specification's limit of 200. The first synthesis gave 3,177 flops per bank
+(18 chains of at most 177) and 4,072 in the spine (24 chains of at most 170). scan_in and scan_out of each level are declared
 in the RTL with the outputs tied low. The top's scan ports carry the four banks'
 chains first (bank 0 in the lowest bits) and the spine's chains last.
 
@@ -806,9 +810,25 @@ added to the macro power in the grid analysis of each level.
 The planned sizes are 22,000 cells per bank and 14,000 in the spine, about
 102,000 in all. The write-back buffer depth moves the bank's size the most.
 WRITEBACK_DEPTH is chosen within 8 to 24 at the first synthesis to come nearest
-22,000 cells per bank, with 16 as the starting value. The sign-off configuration
-sets the cell count at 44,000 for the bank and 28,000 for the top, twice the
-planned sizes, and its size check allows 1.5 times that setting.
+22,000 cells per bank. The counts below leave out buffers, ties and macros, and
+come from synthesis at the slow corner with registers kept by name.
+
+=========================  ============  ============
+Depth                      Bank cells    Registers
+=========================  ============  ============
+8                          17,127        2,638
+14                         21,506        3,100
+15 (chosen)                21,889        3,177
+16                         23,272        3,254
+24                         26,953        3,870
+=========================  ============  ============
+
+The spine came to 16,022 cells against the planned 14,000, mostly in the history
+repair (the rotation of the aligned history buffer is about 5,000 cells), so the
+planned spine size is corrected to 16,000 cells and the design to about 104,000.
+The sign-off configuration sets the cell count at 44,000 for the bank and 28,000
+for the top, twice the planned sizes, and its size check allows 1.5 times that
+setting.
 
 14 References
 =============
