@@ -88,7 +88,9 @@ report_checks -path_count 10 > $output_dir/synth_paths.rpt
 set total 0
 set slvt 0
 foreach cell [get_cells -hierarchical *] {
-  set master [get_property [get_lib_cells -of_objects $cell] name]
+  set lib_cell [get_lib_cells -quiet -of_objects $cell]
+  if {[llength $lib_cell] != 1} { continue }
+  set master [get_property $lib_cell name]
   if {![string match *_ASAP7_75t_* $master]} { continue }
   incr total
   if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
