@@ -1,0 +1,36 @@
+# =============================================================================
+# detail.tcl
+# Spine port buffers, electrical repair and detailed placement
+# =============================================================================
+
+set_thread_count 4
+source flow/common/libraries.tcl
+source flow/top/views.tcl
+read_liberty $bank_liberty
+read_db build/top/global.odb
+read_sdc constraints/tobago_bpu_flow.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# -----------------------------------------------------------------------------
+# Buffers and repair
+# -----------------------------------------------------------------------------
+# Every switching port gets its own buffer at the pin. scan_en reaches every
+# spine flop and clock gate and gets its buffer tree from repair_design.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# -----------------------------------------------------------------------------
+# Legal placement
+# -----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+write_db build/top/detail.odb
+write_def build/top/detail.def
+write_verilog -remove_cells {TAPCELL*} build/top/detail.v
