@@ -89,7 +89,7 @@ CHECKPOINTS          64             repair checkpoints
 WRITEBACK_DEPTH      15 (8 to 24)   write-back buffer entries per bank
 COMMAND_QUEUE_DEPTH  4              update commands queued per bank
 CLAIM_WAIT           32             cycles before a waiting command claims a cycle
-BANK_SCAN_CHAINS     18             scan chains per bank (section 11.2)
+BANK_SCAN_CHAINS     19             scan chains per bank (section 11.2)
 SPINE_SCAN_CHAINS    24             scan chains of the spine (section 11.2)
 ===================  =============  ==============================================
 
@@ -631,8 +631,9 @@ Scan flops are swapped in after the floorplan and stitched by location after the
 first global placement. Each partition has its own chains, and no chain leaves its
 partition. The chain counts BANK_SCAN_CHAINS and SPINE_SCAN_CHAINS are set at the
 first synthesis so that no chain holds more than 180 flops, which leaves margin to
-the specification's limit of 200. The first synthesis gave 3,177 flops per bank
-(18 chains of at most 177) and 4,072 in the spine (24 chains of at most 170). scan_in and scan_out of each level are declared
+the specification's limit of 200. The flow's synthesis, which keeps every register
+by name, gave 3,414 flops per bank (19 chains of at most 180) and 4,147 in the
+spine (24 chains of at most 173). scan_in and scan_out of each level are declared
 in the RTL with the outputs tied low. The top's scan ports carry the four banks'
 chains first (bank 0 in the lowest bits) and the spine's chains last.
 
