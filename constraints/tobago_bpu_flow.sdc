@@ -36,9 +36,13 @@ if {[llength $sram_cells]} {
 }
 
 # The banks' timing views are built over those SRAM models, so the bank
-# instances take 10% as well.
-set_timing_derate -early 0.90 -cell_delay [get_cells u_bank_*]
-set_timing_derate -late  1.10 -cell_delay [get_cells u_bank_*]
+# views take 10% as well. When the banks are linked flat their cells keep the
+# 5% above, and the SRAM lines cover the macros.
+set bank_views [get_lib_cells -quiet */tobago_bank]
+if {[llength $bank_views]} {
+    set_timing_derate -early 0.90 -cell_delay $bank_views
+    set_timing_derate -late  1.10 -cell_delay $bank_views
+}
 
 # -----------------------------------------------------------------------------
 # Port environment
