@@ -19,12 +19,17 @@ BANK_RTL      := rtl/tobago_pkg.sv \
                  rtl/tobago_bank.sv
 
 LAYOUT_SETUP  := flow/common/libraries.tcl flow/common/technology.tcl
+SCENE_SETUP   := flow/common/scenes.tcl flow/common/cells.tcl
+BANK_SDC      := constraints/tobago_bank_func.sdc \
+                 constraints/tobago_bank_bist.sdc \
+                 constraints/tobago_bank_shift.sdc
 
-.PHONY: all synth-bank floorplan-bank place-bank views-bank picture-bank ci-flow clean-bank FORCE
+.PHONY: all bank synth-bank floorplan-bank place-bank clock-bank route-bank timing-bank \
+        gds-bank views-bank picture-bank ci-flow clean-bank FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: place-bank views-bank
+all: bank
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -83,45 +88,110 @@ $(BANK)/global.hash: $(BANK)/pdn.odb flow/bank/place.tcl flow/common/scan_stitch
 $(BANK)/global.odb $(BANK)/global.def $(BANK)/global.v &: $(BANK)/global.hash
 	$(PNR) -log $(BANK)/global.log flow/bank/place.tcl
 
-$(BANK)/detail.hash: $(BANK)/global.odb flow/bank/detail.tcl $(LAYOUT_SETUP) constraints/tobago_bank_flow.sdc FORCE
+$(BANK)/detail.hash: $(BANK)/global.odb flow/bank/detail.tcl flow/common/cells.tcl $(LAYOUT_SETUP) constraints/tobago_bank_flow.sdc FORCE
 	$(stamp)
 
 $(BANK)/detail.odb $(BANK)/detail.def $(BANK)/detail.v &: $(BANK)/detail.hash
 	$(PNR) -log $(BANK)/detail.log flow/bank/detail.tcl
 
 # -----------------------------------------------------------------------------
-# Bank timing after placement
+# Bank setup repair after placement
 # -----------------------------------------------------------------------------
-$(BANK)/timing_%.hash: $(BANK)/detail.odb flow/bank/timing.tcl $(LAYOUT_SETUP) constraints/tobago_bank_%.sdc FORCE
+$(BANK)/repair.hash: $(BANK)/detail.odb flow/bank/repair.tcl $(SCENE_SETUP) $(BANK_SDC) FORCE
 	$(stamp)
 
-$(BANK)/timing_%.rpt: $(BANK)/timing_%.hash
-	MODE=$* $(PNR) -log $(BANK)/timing_$*.log flow/bank/timing.tcl
+$(BANK)/repair.odb $(BANK)/timing_place.rpt &: $(BANK)/repair.hash
+	$(PNR) -log $(BANK)/repair.log flow/bank/repair.tcl
 
-$(BANK)/timing_place.rpt: $(BANK)/timing_func.rpt $(BANK)/timing_bist.rpt
-	head -q -n 1 $^ > $@
+# -----------------------------------------------------------------------------
+# Bank clock tree and repair behind it
+# -----------------------------------------------------------------------------
+clock-bank: $(BANK)/clock.odb
+
+$(BANK)/tree.hash: $(BANK)/repair.odb flow/bank/tree.tcl $(SCENE_SETUP) $(BANK_SDC) FORCE
+	$(stamp)
+
+$(BANK)/tree.odb: $(BANK)/tree.hash
+	$(PNR) -log $(BANK)/tree.log flow/bank/tree.tcl
+
+$(BANK)/clock.hash: $(BANK)/tree.odb flow/bank/clock.tcl $(SCENE_SETUP) $(BANK_SDC) FORCE
+	$(stamp)
+
+$(BANK)/clock.odb $(BANK)/timing_clock.rpt &: $(BANK)/clock.hash
+	$(PNR) -log $(BANK)/clock.log flow/bank/clock.tcl
+
+# -----------------------------------------------------------------------------
+# Bank routing
+# -----------------------------------------------------------------------------
+route-bank: $(BANK)/final.def
+
+$(BANK)/global_route.hash: $(BANK)/clock.odb flow/bank/global_route.tcl $(SCENE_SETUP) $(BANK_SDC) FORCE
+	$(stamp)
+
+$(BANK)/global_route.odb $(BANK)/timing_global_route.rpt &: $(BANK)/global_route.hash
+	$(PNR) -log $(BANK)/global_route.log flow/bank/global_route.tcl
+
+$(BANK)/route.hash: $(BANK)/global_route.odb flow/bank/route.tcl $(SCENE_SETUP) $(BANK_SDC) FORCE
+	$(stamp)
+
+$(BANK)/final.odb $(BANK)/final.def &: $(BANK)/route.hash
+	$(PNR) -log $(BANK)/route.log flow/bank/route.tcl
+
+# -----------------------------------------------------------------------------
+# Bank timing after routing
+# -----------------------------------------------------------------------------
+timing-bank: $(BANK)/timing_route.rpt
+
+$(BANK)/timing.hash: $(BANK)/final.odb flow/bank/timing.tcl $(SCENE_SETUP) $(BANK_SDC) FORCE
+	$(stamp)
+
+$(BANK)/timing_route.rpt: $(BANK)/timing.hash
+	$(PNR) -log $(BANK)/timing.log flow/bank/timing.tcl
+
+# -----------------------------------------------------------------------------
+# Bank layout
+# -----------------------------------------------------------------------------
+gds-bank: $(BANK)/tobago_bank.gds
+
+$(BANK)/gds.hash: $(BANK)/final.odb $(GDS_SCRIPT) FORCE
+	$(stamp)
+
+$(BANK)/tobago_bank.gds: $(BANK)/gds.hash
+	DATABASE=$(BANK)/final.odb GDS=$@ $(PNR) -log $(BANK)/gds.log $(GDS_SCRIPT)
 
 # -----------------------------------------------------------------------------
 # Bank views for the top level
 # -----------------------------------------------------------------------------
-views-bank: $(BANK)/tobago_bank.lef $(BANK)/tobago_bank_slow.lib $(BANK)/tobago_bank_fast.lib
+BANK_VIEWS    := $(BANK)/tobago_bank.lef \
+                 $(BANK)/tobago_bank_slow.lib \
+                 $(BANK)/tobago_bank_fast.lib \
+                 $(BANK)/tobago_bank_final.v \
+                 $(BANK)/tobago_bank_slow.spef \
+                 $(BANK)/tobago_bank_fast.spef
 
-$(BANK)/views_%.hash: $(BANK)/detail.odb flow/bank/views.tcl $(LAYOUT_SETUP) constraints/tobago_bank_flow.sdc FORCE
+views-bank: $(BANK_VIEWS)
+
+$(BANK)/views_%.hash: $(BANK)/final.odb flow/bank/views.tcl $(LAYOUT_SETUP) constraints/tobago_bank_flow.sdc FORCE
 	$(stamp)
 
-$(BANK)/tobago_bank_fast.lib: $(BANK)/views_fast.hash
+$(BANK)/tobago_bank_fast.lib $(BANK)/tobago_bank_fast.spef &: $(BANK)/views_fast.hash
 	CORNER=fast $(PNR) -log $(BANK)/views_fast.log flow/bank/views.tcl
 
-$(BANK)/tobago_bank_slow.lib $(BANK)/tobago_bank.lef &: $(BANK)/views_slow.hash
+$(BANK)/tobago_bank_slow.lib $(BANK)/tobago_bank_slow.spef $(BANK)/tobago_bank.lef $(BANK)/tobago_bank_final.v &: $(BANK)/views_slow.hash
 	CORNER=slow $(PNR) -log $(BANK)/views_slow.log flow/bank/views.tcl
+
+# -----------------------------------------------------------------------------
+# Bank to layout and views
+# -----------------------------------------------------------------------------
+bank: gds-bank views-bank timing-bank picture-bank
 
 # -----------------------------------------------------------------------------
 # Bank picture
 # -----------------------------------------------------------------------------
-# The router draws no pictures, so the open tool renders the placed DEF.
+# The router draws no pictures, so the open tool renders the routed DEF.
 picture-bank: $(BANK)/bank.png
 
-$(BANK)/picture.hash: $(BANK)/detail.def flow/bank/picture.tcl flow/common/technology.tcl FORCE
+$(BANK)/picture.hash: $(BANK)/final.def flow/bank/picture.tcl flow/common/technology.tcl FORCE
 	$(stamp)
 
 $(BANK)/bank.png: $(BANK)/picture.hash
@@ -151,3 +221,4 @@ FORCE:
 # -----------------------------------------------------------------------------
 -include flow/top/top.mk
 -include ci.mk
+-include checks.mk

@@ -1,0 +1,239 @@
+# =============================================================================
+# checks.mk
+# Scan shift, reset and flat timing checks of the netlists
+# =============================================================================
+
+# The checks also run on their own, with make -f checks.mk
+ifndef SIM_GATE
+include tools/tools.mk
+endif
+
+.PHONY: check-scan check-scan-bank check-scan-top \
+        check-reset-x check-reset-x-bank-synth check-reset-x-bank-final \
+        check-reset-x-top-synth check-reset-x-top-final \
+        check-flat-timing check-flat-timing-slow check-flat-timing-fast \
+        check-estimated-parasitics check-own-faults
+
+# -----------------------------------------------------------------------------
+# Netlists
+# -----------------------------------------------------------------------------
+# CHECK_STAGE names the final netlists and parasitics: final after routing, or
+# detail for the placed design, which is timed with estimated parasitics.
+CHECK_STAGE         ?= final
+CHECK_ROOT          := build/checks_own
+CHECK_OUT           ?= $(CHECK_ROOT)/$(CHECK_STAGE)
+CHECK_TIMEOUT       ?= 1200
+
+BANK_SYNTH_NETLIST  ?= build/bank/synth.v
+TOP_SYNTH_NETLIST   ?= build/top/synth.v
+BANK_FINAL_NETLIST  ?= build/bank/$(CHECK_STAGE).v
+TOP_FINAL_NETLIST   ?= build/top/$(CHECK_STAGE).v
+BANK_STITCH_REPORT  ?= build/bank/scan_chains.rpt
+TOP_STITCH_REPORT   ?= build/top/scan_chains.rpt
+
+# Files of the flow are read here and never made, so that no check starts a
+# stage of the flow. A missing input stops the check with one line.
+require = @for file in $(1); do test -r $$file || { echo "$@: FAIL cannot read $$file"; exit 1; }; done
+
+# -----------------------------------------------------------------------------
+# Simulation models
+# -----------------------------------------------------------------------------
+# The kit models its RVT cells alone. LVT and SLVT cells share their
+# functions, so copies renamed for them are simulated in their place. The
+# empty models stand for tap, filler and decap cells.
+CELL_MODEL_DIR      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS     := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v $(CELL_MODEL_DIR)/empty.v)
+CELL_MODELS         := $(CHECK_ROOT)/cells/asap7_cells.v
+MACRO_MODELS        := tb/macros/tobago_macro_fault_pkg.sv \
+                       tb/macros/fakeram_256x64.sv \
+                       tb/macros/fakeram7_256x32.sv
+GATE_SOURCES        := rtl/tobago_pkg.sv $(MACRO_MODELS) -v $(CELL_MODELS)
+
+$(CELL_MODELS): $(KIT_CELL_MODELS)
+	$(call require,$(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+	@mkdir -p $(@D)
+	for vt in R L SL; do \
+	  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_CELL_MODELS) || exit 1; \
+	done > $@.new
+	mv $@.new $@
+
+# $(call gate_sim,NAME,BENCH FILES,NETLISTS,PLUSARGS,PASS LINE)
+# Passes only on exit 0 with the bench's own pass line in the log.
+define gate_sim
+	@mkdir -p $(CHECK_OUT)
+	@timeout $(CHECK_TIMEOUT) $(SIM_GATE) $(GATE_SOURCES) $(3) $(2) \
+	  --top $(basename $(notdir $(lastword $(2)))) $(4) > $(CHECK_OUT)/$(1).log 2>&1; \
+	status=$$?; \
+	line=$$(grep -m 1 -E '(scan shift|reset x): ' $(CHECK_OUT)/$(1).log | sed -E 's/^.*((scan shift|reset x): )/\1/'); \
+	if [ $$status -eq 124 ]; then \
+	  echo "$@: FAIL the simulation ran past $(CHECK_TIMEOUT) s, see $(CHECK_OUT)/$(1).log"; exit 1; \
+	elif [ $$status -ne 0 ]; then \
+	  echo "$@: FAIL $${line:-the simulator stopped with exit $$status, see $(CHECK_OUT)/$(1).log}"; exit 1; \
+	elif ! grep -q -E '$(5)' $(CHECK_OUT)/$(1).log; then \
+	  echo "$@: FAIL the bench ended without its result line, see $(CHECK_OUT)/$(1).log"; exit 1; \
+	fi
+	@echo "$@: $$(grep -m 1 -E '$(5)' $(CHECK_OUT)/$(1).log)"
+endef
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+# The final netlists keep the chains stitched after the first placement, so
+# the stitch reports give their lengths. Their count must match the netlist.
+SCAN_BENCH          := tests/scan/scan_shift_check.sv
+
+# The bench takes its chain count from the lengths, which match the netlist
+scan_settings = -G CHAINS=$$(wc -l < $(CHECK_OUT)/$(1).lengths) \
+                +lengths=$(CHECK_OUT)/$(1).lengths +report=$(CHECK_OUT)/$(1).rpt
+SCAN_PASS           := ^scan shift: .* chains .* pass
+
+check-scan: check-scan-bank check-scan-top
+
+check-scan-bank: $(CELL_MODELS)
+	$(call require,$(BANK_FINAL_NETLIST) $(BANK_STITCH_REPORT))
+	@mkdir -p $(CHECK_OUT)
+	@tclsh tests/scan/chain_lengths.tcl $(CHECK_OUT)/scan_bank.lengths $(BANK_FINAL_NETLIST) $(BANK_STITCH_REPORT) > /dev/null
+	$(call gate_sim,scan_bank,$(SCAN_BENCH) tests/scan/tobago_bank_scan_tb.sv,$(BANK_FINAL_NETLIST),$(call scan_settings,scan_bank),$(SCAN_PASS))
+
+check-scan-top: $(CELL_MODELS)
+	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(BANK_STITCH_REPORT) $(TOP_STITCH_REPORT))
+	@mkdir -p $(CHECK_OUT)
+	@tclsh tests/scan/chain_lengths.tcl $(CHECK_OUT)/scan_top.lengths $(TOP_FINAL_NETLIST) $(BANK_STITCH_REPORT) $(TOP_STITCH_REPORT) 4 > /dev/null
+	$(call gate_sim,scan_top,$(SCAN_BENCH) tests/scan/tobago_bpu_scan_tb.sv,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST),$(call scan_settings,scan_top),$(SCAN_PASS))
+
+# -----------------------------------------------------------------------------
+# Reset from X
+# -----------------------------------------------------------------------------
+RESET_PASS          := ^reset x: .* known for
+
+check-reset-x: check-reset-x-bank-synth check-reset-x-bank-final \
+               check-reset-x-top-synth check-reset-x-top-final
+
+check-reset-x-bank-synth: $(CELL_MODELS)
+	$(call require,$(BANK_SYNTH_NETLIST))
+	$(call gate_sim,reset_bank_synth,tests/reset/tobago_bank_reset_tb.sv,$(BANK_SYNTH_NETLIST),,$(RESET_PASS))
+
+check-reset-x-bank-final: $(CELL_MODELS)
+	$(call require,$(BANK_FINAL_NETLIST))
+	$(call gate_sim,reset_bank_final,tests/reset/tobago_bank_reset_tb.sv,$(BANK_FINAL_NETLIST),,$(RESET_PASS))
+
+check-reset-x-top-synth: $(CELL_MODELS)
+	$(call require,$(BANK_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST))
+	$(call gate_sim,reset_top_synth,tests/reset/tobago_bpu_reset_tb.sv,$(BANK_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST),,$(RESET_PASS))
+
+check-reset-x-top-final: $(CELL_MODELS)
+	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
+	$(call gate_sim,reset_top_final,tests/reset/tobago_bpu_reset_tb.sv,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST),,$(RESET_PASS))
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+# Routed levels are timed with their extracted parasitics and propagated
+# clocks. A placed level has no clock tree, so its clocks stay ideal and its
+# parasitics are estimated from the placement.
+ifeq ($(CHECK_STAGE),final)
+BANK_SPEF           ?= build/bank/final.spef
+TOP_SPEF            ?= build/top/final.spef
+FLAT_CLOCKS         ?= propagated
+else
+BANK_SPEF           ?= $(CHECK_ROOT)/estimated/bank_$(CHECK_STAGE).spef
+TOP_SPEF            ?= $(CHECK_ROOT)/estimated/top_$(CHECK_STAGE).spef
+FLAT_CLOCKS         ?= ideal
+endif
+FLAT_MODES          ?= func bist shift
+FLAT_SDC            ?= none
+
+# Estimates are made again on every run, because they take seconds
+check-estimated-parasitics:
+	$(call require,build/bank/$(CHECK_STAGE).odb build/top/$(CHECK_STAGE).odb build/bank/tobago_bank_slow.lib)
+	@mkdir -p $(CHECK_ROOT)/estimated
+	@DATABASE=build/bank/$(CHECK_STAGE).odb SPEF=$(CHECK_ROOT)/estimated/bank_$(CHECK_STAGE).spef \
+	  $(PNR) -log $(CHECK_ROOT)/estimated/bank_$(CHECK_STAGE).log scripts/estimate_parasitics.tcl > /dev/null 2>&1 || \
+	  { echo "$@: FAIL no bank estimate, see $(CHECK_ROOT)/estimated/bank_$(CHECK_STAGE).log"; exit 1; }
+	@DATABASE=build/top/$(CHECK_STAGE).odb EXTRA_LIBERTY=build/bank/tobago_bank_slow.lib SIGNAL_LAYERS=M2-M7 \
+	  SPEF=$(CHECK_ROOT)/estimated/top_$(CHECK_STAGE).spef \
+	  $(PNR) -log $(CHECK_ROOT)/estimated/top_$(CHECK_STAGE).log scripts/estimate_parasitics.tcl > /dev/null 2>&1 || \
+	  { echo "$@: FAIL no top estimate, see $(CHECK_ROOT)/estimated/top_$(CHECK_STAGE).log"; exit 1; }
+
+check-flat-timing: check-flat-timing-slow check-flat-timing-fast
+
+check-flat-timing-slow check-flat-timing-fast: check-flat-timing-%: $(if $(filter final,$(CHECK_STAGE)),,check-estimated-parasitics)
+	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
+	@mkdir -p $(CHECK_OUT)
+	@FLAT_CORNER=$* FLAT_MODES="$(FLAT_MODES)" FLAT_SDC=$(FLAT_SDC) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	  FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_BANK_NETLIST=$(BANK_FINAL_NETLIST) \
+	  FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_BANK_SPEF=$(BANK_SPEF) FLAT_REPORT=$(CHECK_OUT)/flat_timing_$*.rpt \
+	  timeout $(CHECK_TIMEOUT) $(TIMER) -log $(CHECK_OUT)/flat_timing_$*.log scripts/flat_timing.tcl \
+	  > $(CHECK_OUT)/flat_timing_$*.out 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^flat timing: .*no negative slack' $(CHECK_OUT)/flat_timing_$*.out; then \
+	  line=$$(grep -m 1 -E '^flat timing: FAIL|ERROR' $(CHECK_OUT)/flat_timing_$*.out); \
+	  echo "$@: $${line:-FAIL the timer stopped with exit $$status, see $(CHECK_OUT)/flat_timing_$*.out}"; exit 1; \
+	fi
+	@echo "$@: $$(grep -m 1 '^flat timing: ' $(CHECK_OUT)/flat_timing_$*.out)"
+
+# -----------------------------------------------------------------------------
+# Planted faults
+# -----------------------------------------------------------------------------
+# Each case gives one check a bad input, and the check must fail on it with
+# the line given. The netlist faults are written from the placed bank. The
+# timing case runs at the fast corner, which the placed design passes.
+FAULTS              := $(CHECK_ROOT)/faults
+FAULT_DATABASE      ?= build/bank/detail.odb
+FAULT_NETLIST       ?= build/bank/detail.v
+FAULT_CASES         := scan-broken scan-joined scan-inverter scan-report \
+                       reset-unreset flat-negative flat-no-spef
+
+.PHONY: $(addprefix own-fault-,$(FAULT_CASES))
+
+check-own-faults: $(addprefix own-fault-,$(FAULT_CASES))
+
+# $(call plant,FAULT)
+define plant
+	$(call require,$(FAULT_DATABASE))
+	@mkdir -p $(FAULTS)
+	@NETLIST_FAULT=$(1) DATABASE=$(FAULT_DATABASE) NETLIST=$(FAULTS)/$(1).v \
+	  $(PNR) -log $(FAULTS)/$(1).plant.log tests/cases/netlist_fault.tcl > /dev/null 2>&1 || \
+	  { echo "$@: FAIL the fault was not planted, see $(FAULTS)/$(1).plant.log"; exit 1; }
+endef
+
+# $(call expect_failure,CASE,LINE,TARGET AND SETTINGS)
+define expect_failure
+	@mkdir -p $(FAULTS)
+	@if $(MAKE) --no-print-directory -f checks.mk $(3) CHECK_OUT=$(FAULTS)/$(1) > $(FAULTS)/$(1).log 2>&1; then \
+	  echo "$@: FAIL the check passed a bad input, see $(FAULTS)/$(1).log"; exit 1; \
+	fi
+	@grep -q -F -- '$(2)' $(FAULTS)/$(1).log || \
+	  { echo "$@: FAIL the check failed without the line '$(2)', see $(FAULTS)/$(1).log"; exit 1; }
+	@echo "$@: fails as it must: $$(grep -m 1 -F -- '$(2)' $(FAULTS)/$(1).log)"
+endef
+
+own-fault-scan-broken:
+	$(call plant,scan_broken)
+	$(call expect_failure,scan_broken,scan_out[3] is still unknown,check-scan-bank BANK_FINAL_NETLIST=$(FAULTS)/scan_broken.v)
+
+own-fault-scan-joined:
+	$(call plant,scan_joined)
+	$(call expect_failure,scan_joined,chain 1 holds,check-scan-bank BANK_FINAL_NETLIST=$(FAULTS)/scan_joined.v)
+
+own-fault-scan-inverter:
+	$(call plant,scan_inverter)
+	$(call expect_failure,scan_inverter,chain 2 of,check-scan-bank BANK_FINAL_NETLIST=$(FAULTS)/scan_inverter.v)
+
+# Chain 5 is listed one flop short
+own-fault-scan-report:
+	$(call require,$(FAULT_NETLIST) $(BANK_STITCH_REPORT))
+	@mkdir -p $(FAULTS)
+	@awk '$$1 == "scan_in[5]" { $$0 = sprintf("%-14s %-14s %4d", $$1, $$2, $$3 - 1) } { print }' \
+	  $(BANK_STITCH_REPORT) > $(FAULTS)/scan_report.rpt
+	$(call expect_failure,scan_report,the stitch report says,check-scan-bank BANK_FINAL_NETLIST=$(FAULT_NETLIST) BANK_STITCH_REPORT=$(FAULTS)/scan_report.rpt)
+
+own-fault-reset-unreset:
+	$(call plant,reset_unreset)
+	$(call expect_failure,reset_unreset,control outputs are unknown: response_valid x,check-reset-x-bank-final BANK_FINAL_NETLIST=$(FAULTS)/reset_unreset.v)
+
+own-fault-flat-negative:
+	$(call expect_failure,flat_negative,negative slack at fast: func setup,check-flat-timing-fast CHECK_STAGE=detail FLAT_MODES=func FLAT_SDC=tests/cases/flat_timing_uncertainty.sdc)
+
+own-fault-flat-no-spef:
+	$(call expect_failure,flat_no_spef,cannot read $(FAULTS)/absent.spef,check-flat-timing-fast CHECK_STAGE=detail TOP_SPEF=$(FAULTS)/absent.spef)
