@@ -1,0 +1,127 @@
+# =============================================================================
+# ci.mk
+# Continuous integration steps and floorplan checks
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+# CI_MUTANTS=1 adds the mutant check to the bench steps. CI_BANK_VIEWS=1 times
+# the top's early run through the banks' views, which needs a view for every
+# corner. CI_TOP_LAYOUT=1 also places the top level and holds it to the
+# floorplan rules.
+CI_MUTANTS         ?= 0
+CI_BANK_VIEWS      ?= 0
+CI_TOP_LAYOUT      ?= 0
+CI_THREADS         ?= 4
+CI_OUT             ?= build/signoff_ci
+
+comma              := ,
+CI_FUNCTION        := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+BANK_START_DEF     ?= build/bank/pdn.def
+BANK_PLACED_DEF    ?= build/bank/detail.def
+BANK_LEF           ?= build/bank/tobago_bank.lef
+CI_BANK_VIEW_FILES ?= $(BANK_LEF) $(foreach corner,slow typical fast,build/bank/tobago_bank_$(corner).lib)
+TOP_SYNTH          ?= build/top/synth.v
+TOP_PLACED_DEF     ?= build/top/detail.def
+
+CI_STEPS           := ci-function-bank \
+                      ci-function-top \
+                      ci-flow \
+                      ci-early-bank \
+                      ci-early-top \
+                      ci-floorplan-bank \
+                      $(if $(filter 1,$(CI_TOP_LAYOUT)),ci-floorplan-top)
+
+.PHONY: ci ci-function-bank ci-function-top ci-early-bank ci-early-top \
+        ci-floorplan-bank ci-floorplan-top check-floorplan-bank check-floorplan-top \
+        check-floorplan-faults
+
+# -----------------------------------------------------------------------------
+# Step runner
+# -----------------------------------------------------------------------------
+# Every step runs even after a failure, so one run reports all of them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Sources and bench
+# -----------------------------------------------------------------------------
+ci-function-bank:
+	signoff run signoff/tobago_bank.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/bank_function
+
+ci-function-top:
+	signoff run signoff/tobago_bpu.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/top_function
+
+# -----------------------------------------------------------------------------
+# Constraints on the placed bank and the synthesized top
+# -----------------------------------------------------------------------------
+ci-early-bank: $(BANK_PLACED_DEF)
+	signoff run signoff/tobago_bank.toml --early $(BANK_PLACED_DEF) -j $(CI_THREADS) --out $(CI_OUT)/bank_early
+
+# Without the banks' views the early run takes each bank's ports from its RTL
+# and leaves the paths into and out of it unjudged.
+ci-early-top: $(TOP_SYNTH) $(if $(filter 1,$(CI_BANK_VIEWS)),$(CI_BANK_VIEW_FILES))
+	signoff run signoff/tobago_bpu.toml --early $(TOP_SYNTH) -j $(CI_THREADS) --out $(CI_OUT)/top_early
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan
+# -----------------------------------------------------------------------------
+PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/asap7
+FLOORPLAN_LEFS     ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                      $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                      $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                      $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+FLOORPLAN_CHECK    := openroad -no_init -no_splash -exit -threads $(CI_THREADS) scripts/check_floorplan.tcl
+
+# The bank flow keeps its macro halo in the floorplan script, not on the
+# instances, so the check takes the same figure here.
+BANK_HALO_UM       ?= 2.16
+BANK_SETTINGS      ?= $(wildcard flow/bank/*.tcl)
+TOP_SETTINGS       ?= $(wildcard flow/top/*.tcl)
+
+check_bank = FLOORPLAN_LEVEL=bank FLOORPLAN_HALO_UM=$(BANK_HALO_UM) \
+             FLOORPLAN_START_DEF=$(BANK_START_DEF) \
+             FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" \
+             FLOORPLAN_SETTINGS="$(BANK_SETTINGS)"
+check_top  = FLOORPLAN_LEVEL=top \
+             FLOORPLAN_LEFS="$(FLOORPLAN_LEFS) $(BANK_LEF)" \
+             FLOORPLAN_SETTINGS="$(TOP_SETTINGS)"
+
+# Utilization counts the cells before placement resizes and buffers them, so
+# the check also reads the database from before placement.
+build/bank/pdn.def: build/bank/pdn.odb
+	DATABASE=$< DEF=$@ $(PNR) -log build/bank/pdn_def.log scripts/write_def.tcl
+
+ci-floorplan-bank: check-floorplan-bank
+
+ci-floorplan-top: check-floorplan-top
+
+check-floorplan-bank: $(BANK_START_DEF) $(BANK_PLACED_DEF)
+	$(check_bank) FLOORPLAN_DEF=$(BANK_PLACED_DEF) $(FLOORPLAN_CHECK)
+
+check-floorplan-top: $(TOP_PLACED_DEF) $(BANK_LEF)
+	$(check_top) FLOORPLAN_DEF=$(TOP_PLACED_DEF) $(FLOORPLAN_CHECK)
+
+# -----------------------------------------------------------------------------
+# Floorplan check against planted faults
+# -----------------------------------------------------------------------------
+FAULT_DIR          ?= build/ci_floorplan_faults
+
+check-floorplan-faults: $(BANK_START_DEF) $(BANK_PLACED_DEF)
+	@mkdir -p $(FAULT_DIR)
+	$(check_bank) FLOORPLAN_DEF=$(BANK_PLACED_DEF) FAULT_DIR=$(FAULT_DIR) \
+	  FLOORPLAN_CHECK="$(FLOORPLAN_CHECK)" bash scripts/floorplan_faults.sh bank
+	$(if $(wildcard $(TOP_PLACED_DEF)),$(check_top) FLOORPLAN_DEF=$(TOP_PLACED_DEF) FAULT_DIR=$(FAULT_DIR) \
+	  FLOORPLAN_CHECK="$(FLOORPLAN_CHECK)" bash scripts/floorplan_faults.sh top,@echo "no placed top level: its cases were not run")
