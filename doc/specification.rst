@@ -632,7 +632,7 @@ first global placement. Each partition has its own chains, and no chain leaves i
 partition. The chain counts BANK_SCAN_CHAINS and SPINE_SCAN_CHAINS are set at the
 first synthesis so that no chain holds more than 180 flops, which leaves margin to
 the specification's limit of 200. The flow's synthesis, which keeps every register
-by name, gave 3,414 flops per bank (19 chains of at most 180) and 4,147 in the
+by name, gave 3,183 flops per bank (19 chains of at most 168) and 4,147 in the
 spine (24 chains of at most 173). scan_in and scan_out of each level are declared
 in the RTL with the outputs tied low. The top's scan ports carry the four banks'
 chains first (bank 0 in the lowest bits) and the spine's chains last.
