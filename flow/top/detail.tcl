@@ -19,6 +19,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # spine flop and clock gate and gets its buffer tree from repair_design.
 estimate_parasitics -placement
 buffer_ports
+
+# Clock inputs are left out by buffer_ports, and each would meet the clock
+# mux's gate directly. They get a buffer of their own at the pin, kept from
+# later repairs.
+foreach port {clk scan_clk} {
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port \
+    -buffer_name ${port}_port -net_name ${port}_port]
+  set_dont_touch $buffer
+}
 repair_design
 
 # -----------------------------------------------------------------------------

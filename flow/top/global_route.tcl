@@ -1,0 +1,51 @@
+# =============================================================================
+# global_route.tcl
+# Top global route and repair on its estimates
+# =============================================================================
+
+source flow/top/corners.tcl
+source flow/top/area.tcl
+read_db build/top/clock.odb
+
+set ::clock_tree_built 1
+set modes {func bist shift}
+define_mode_scenes tobago_bpu $modes
+source $platform_dir/setRC.tcl
+
+# Settings that only the router has stand in a hook of the tool layer
+if {[info exists ::env(TOP_HOOK)]} {
+  source $::env(TOP_HOOK)
+}
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+# The top routes signals up to M7 and leaves M8 and M9 to the power mesh.
+# The route stops with an error on overflow.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file build/top/congestion.rpt -verbose
+
+# -----------------------------------------------------------------------------
+# Repair on routed estimates
+# -----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_scenes build/top/timing_global_route_before.rpt $modes
+
+# Hold is repaired to 20 ps, because detailed routing took 7 to 8 ps of hold
+# slack at the fast corner from what the global routes foretold.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file build/top/congestion_repair.rpt
+check_placement
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_scenes build/top/timing_global_route.rpt $modes
+report_spine_area build/top/cells_global_route.rpt
+
+write_db build/top/global_route.odb
