@@ -805,6 +805,14 @@ macro current at 0.63 V               41 mA         165 mA
 The standard-cell power is taken from the sustained workload's activity and is
 added to the macro power in the grid analysis of each level.
 
+The feed points stand for the grid that supplies each level. A bank is fed over
+its M6 supply straps, which are its power pins and which the top reaches with
+stacked vias from M8 through M7, so the bank's 1% covers the drop from those
+straps to its cells and macros. The top is fed over its M9 straps (1.6 um wide,
+6.4 um apart), where the core's grid above the block lands, so the top's 2%
+covers the M9 and M8 mesh, the M7 straps and the vias down to the banks' M6.
+The core's own grid above M9 is outside both figures.
+
 13.4 Cell Counts
 ----------------
 
