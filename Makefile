@@ -134,8 +134,14 @@ $(BANK)/global_route.odb $(BANK)/timing_global_route.rpt &: $(BANK)/global_route
 $(BANK)/route.hash: $(BANK)/global_route.odb flow/bank/route.tcl $(SCENE_SETUP) $(BANK_SDC) FORCE
 	$(stamp)
 
-$(BANK)/final.odb $(BANK)/final.def &: $(BANK)/route.hash
+$(BANK)/route.odb: $(BANK)/route.hash
 	$(PNR) -log $(BANK)/route.log flow/bank/route.tcl
+
+$(BANK)/finish.hash: $(BANK)/route.odb flow/bank/finish.tcl flow/common/cells.tcl $(LAYOUT_SETUP) FORCE
+	$(stamp)
+
+$(BANK)/final.odb $(BANK)/final.def $(BANK)/final.v &: $(BANK)/finish.hash
+	$(PNR) -log $(BANK)/finish.log flow/bank/finish.tcl
 
 # -----------------------------------------------------------------------------
 # Bank timing after routing
@@ -145,7 +151,7 @@ timing-bank: $(BANK)/timing_route.rpt
 $(BANK)/timing.hash: $(BANK)/final.odb flow/bank/timing.tcl $(SCENE_SETUP) $(BANK_SDC) FORCE
 	$(stamp)
 
-$(BANK)/timing_route.rpt: $(BANK)/timing.hash
+$(BANK)/timing_route.rpt $(BANK)/final.spef &: $(BANK)/timing.hash
 	$(PNR) -log $(BANK)/timing.log flow/bank/timing.tcl
 
 # -----------------------------------------------------------------------------
@@ -165,6 +171,7 @@ $(BANK)/tobago_bank.gds: $(BANK)/gds.hash
 BANK_VIEWS    := $(BANK)/tobago_bank.lef \
                  $(BANK)/tobago_bank_slow.lib \
                  $(BANK)/tobago_bank_fast.lib \
+                 $(BANK)/tobago_bank_typical.lib \
                  $(BANK)/tobago_bank_final.v \
                  $(BANK)/tobago_bank_slow.spef \
                  $(BANK)/tobago_bank_fast.spef
@@ -176,6 +183,9 @@ $(BANK)/views_%.hash: $(BANK)/final.odb flow/bank/views.tcl $(LAYOUT_SETUP) cons
 
 $(BANK)/tobago_bank_fast.lib $(BANK)/tobago_bank_fast.spef &: $(BANK)/views_fast.hash
 	CORNER=fast $(PNR) -log $(BANK)/views_fast.log flow/bank/views.tcl
+
+$(BANK)/tobago_bank_typical.lib $(BANK)/tobago_bank_typical.spef &: $(BANK)/views_typical.hash
+	CORNER=typical $(PNR) -log $(BANK)/views_typical.log flow/bank/views.tcl
 
 $(BANK)/tobago_bank_slow.lib $(BANK)/tobago_bank_slow.spef $(BANK)/tobago_bank.lef $(BANK)/tobago_bank_final.v &: $(BANK)/views_slow.hash
 	CORNER=slow $(PNR) -log $(BANK)/views_slow.log flow/bank/views.tcl

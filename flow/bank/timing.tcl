@@ -1,28 +1,31 @@
 # =============================================================================
 # timing.tcl
-# Bank slow-corner timing of one mode after placement
+# Bank timing of the routed design, extracted, every scene
 # =============================================================================
-#
-# MODE names the constraints: func, bist or shift.
 
-set mode $::env(MODE)
+source flow/common/scenes.tcl
+read_db build/bank/final.odb
 
-source flow/common/libraries.tcl
-read_db build/bank/detail.odb
-read_sdc constraints/tobago_bank_${mode}.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set ::clock_tree_built 1
+set modes {func bist shift}
 
-set worst    [sta::worst_slack -max]
-set negative [sta::total_negative_slack -max]
-set hold     [sta::worst_slack -min]
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# The platform has one set of extraction rules, which serves both corners.
+# The file is read before the constraints, so that the port budgets find the
+# mean clock arrival on extracted wires, and again for the scenes.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/bank/final.spef
+read_spef build/bank/final.spef
 
-set report [open build/bank/timing_${mode}.rpt w]
-puts $report [format "%-6s setup WNS %9.1f ps  TNS %11.1f ps  hold WNS %9.1f ps" \
-  $mode [expr {min(0.0, $worst)}] [expr {$negative}] [expr {min(0.0, $hold)}]]
-puts $report [format "%-6s worst setup slack %9.1f ps, worst hold slack %9.1f ps" \
-  $mode [expr {$worst}] [expr {$hold}]]
-close $report
+define_mode_scenes tobago_bank $modes
+read_spef build/bank/final.spef
 
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> build/bank/timing_${mode}.rpt
-report_checks -path_delay min -group_path_count 3 -digits 1 >> build/bank/timing_${mode}.rpt
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+report_scenes build/bank/timing_route.rpt $modes
+report_clock_skew -setup -digits 1 >> build/bank/timing_route.rpt
+report_clock_skew -hold -digits 1 >> build/bank/timing_route.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> build/bank/timing_route.rpt
