@@ -232,3 +232,36 @@ FORCE:
 -include flow/top/top.mk
 -include ci.mk
 -include checks.mk
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+HANDOFF       := build/handoff
+
+.PHONY: handoff signoff
+
+handoff: bank top
+	@mkdir -p $(HANDOFF)/bank $(HANDOFF)/top
+	cp $(BANK)/tobago_bank.gds $(BANK)/tobago_bank.lef $(BANK)/tobago_bank_final.v $(HANDOFF)/bank/
+	cp $(BANK)/tobago_bank_slow.lib $(BANK)/tobago_bank_typical.lib $(BANK)/tobago_bank_fast.lib $(HANDOFF)/bank/
+	cp $(BANK)/tobago_bank_slow.spef $(BANK)/tobago_bank_fast.spef $(HANDOFF)/bank/
+	cp constraints/tobago_bank_func.sdc constraints/tobago_bank_bist.sdc constraints/tobago_bank_shift.sdc $(HANDOFF)/bank/
+	cp $(TOP)/tobago_bpu.gds $(TOP)/tobago_bpu.lef $(TOP)/tobago_bpu_final.v $(HANDOFF)/top/
+	cp $(TOP)/tobago_bpu_slow.spef $(TOP)/tobago_bpu_fast.spef $(HANDOFF)/top/
+	cp $(TOP)/tobago_bpu_func.sdc $(TOP)/tobago_bpu_bist.sdc $(TOP)/tobago_bpu_shift.sdc $(HANDOFF)/top/
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Both levels from a clean checkout to GDS, then the sign-off command at each
+# level, bank first, and the project's own checks. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_JOBS  ?= 6
+
+signoff: handoff
+	@failed=0; \
+	signoff run signoff/tobago_bank.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/tobago_bpu.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory -k check-scan check-reset-x check-flat-timing \
+	  check-floorplan-bank check-floorplan-top || failed=1; \
+	test $$failed -eq 0

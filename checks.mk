@@ -26,8 +26,13 @@ CHECK_TIMEOUT       ?= 1200
 
 BANK_SYNTH_NETLIST  ?= build/bank/synth.v
 TOP_SYNTH_NETLIST   ?= build/top/synth.v
+ifeq ($(CHECK_STAGE),final)
+BANK_FINAL_NETLIST  ?= build/bank/final.v
+TOP_FINAL_NETLIST   ?= build/top/tobago_bpu_final.v
+else
 BANK_FINAL_NETLIST  ?= build/bank/$(CHECK_STAGE).v
 TOP_FINAL_NETLIST   ?= build/top/$(CHECK_STAGE).v
+endif
 BANK_STITCH_REPORT  ?= build/bank/scan_chains.rpt
 TOP_STITCH_REPORT   ?= build/top/scan_chains.rpt
 
@@ -133,7 +138,7 @@ check-reset-x-top-final: $(CELL_MODELS)
 # parasitics are estimated from the placement.
 ifeq ($(CHECK_STAGE),final)
 BANK_SPEF           ?= build/bank/final.spef
-TOP_SPEF            ?= build/top/final.spef
+TOP_SPEF            ?= build/top/tobago_bpu_slow.spef
 FLAT_CLOCKS         ?= propagated
 else
 BANK_SPEF           ?= $(CHECK_ROOT)/estimated/bank_$(CHECK_STAGE).spef

@@ -124,6 +124,9 @@ foreach mode $modes {
   } else {
     set sdc constraints/tobago_bpu_${mode}.sdc
   }
+  # Behind a built tree the constraints count the port delays from the mean
+  # arrival of the registers, as sign-off does; before it, from the ideal edge.
+  set ::clock_tree_built [expr {$clocks eq "propagated"}]
   read_sdc [readable $sdc]
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
