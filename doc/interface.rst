@@ -284,13 +284,15 @@ A lookup in cycle c that reads the same row shares its SRAM read with the RMW re
 and sees the row before the update. At the ports this gives the windows below
 for update U.
 
-- A request accepted at edge U+1 or earlier never sees update U.
-- When the bank's queue is empty and no lookup of another row needs the macro in
-  cycle U+2, c = U+2, and every request accepted at edge U+2 or later sees it.
+- A request accepted at edge U+2 or earlier never sees update U.
+- When the bank's queue is empty and no lookup of another row needs the macro,
+  the command enters the queue head at edge U+3 and reads one macro a cycle,
+  lowest-numbered first, so a command of one macro has c = U+3 and is seen by
+  every request accepted at edge U+3 or later.
 - When the command waits in the queue, c is later. The bank registers
   credit_return for the command at edge K = c+2 of its last macro, and every
   request accepted at edge K-2 or later sees every part of the update. Between
-  edges U+2 and K-3 the order is free per macro, and once a request sees a macro's
+  edges U+3 and K-3 the order is free per macro, and once a request sees a macro's
   merged row every later request does too.
 
 7.2 Two Updates to One Row

@@ -97,6 +97,13 @@ Throughout this document edge N is a rising edge of clk, and cycle N is the cloc
 period that begins at edge N. A request accepted at edge A is request A. Bit
 ranges are written [msb:lsb].
 
+1.3 RTL Freeze
+--------------
+
+The RTL is frozen at commit bef0e17, the first RTL that reached GDS at both
+levels. After it, an RTL change needs a reason from a report, a review or a
+failing test, and its commit states that reason.
+
 2 Prediction Pipeline
 =====================
 
@@ -399,14 +406,18 @@ dropped at reset and when bist_active rises.
 7.2 Macro Priority
 ------------------
 
-Every macro is scheduled on its own in each P3 cycle. The priority is:
+Every macro is scheduled on its own in each P3 cycle for lookups and drains,
+and a bank sends at most one RMW read per cycle, so that at most one merged row
+enters the buffer at each edge. The priority is:
 
 1. the lookup's read, which is not needed when the row is buffered or is a
    clean row
-2. the queue head's RMW read for that macro, which shares the lookup's read when
+2. the queue head's RMW read, to the lowest-numbered macro that the head still
+   needs and whose lookup leaves it free, which shares the lookup's read when
    both address the same row and needs no access when the row is buffered or is
    a clean row
-3. the drain of the oldest buffered write for that macro
+3. the drain of a buffered write for that macro (every macro can drain in the
+   same cycle)
 
 Only the queue head sends RMW reads, so the commands of one bank are applied in
 acceptance order. An RMW read in P3 cycle c has its data in cycle c+1, where the
@@ -423,9 +434,11 @@ full, RMW reads wait for a drain.
 A lookup whose P3 is in cycle c+2 or later sees the merged row of an RMW read in
 P3 cycle c. A lookup whose P3 is in cycle c or c+1 sees the row as it was before
 that update. With an idle bank (empty queue and no lookup of another row on the
-macro) the command of an update accepted at edge U reaches the bank at edge U+2
-and its RMW read is in cycle c = U+2, so the update is seen by requests accepted
-at edge U+2 or later. The outcomes at the ports are listed in the Tobago-BPU interface
+macro) the command of an update accepted at edge U reaches the bank's port
+register at edge U+2, enters the queue head at edge U+3, and its first RMW read
+is in cycle c = U+3. A command that touches one macro is then seen by requests
+accepted at edge U+3 or later, and one that touches n macros by requests
+accepted at edge U+n+2 or later. The outcomes at the ports are listed in the Tobago-BPU interface
 document, section 7.
 
 7.4 Claims
