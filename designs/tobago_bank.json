@@ -45,7 +45,10 @@
       "+test=config",
       "+test=repair",
       "+test=visibility",
-      "+test=loop"
+      "+test=loop",
+      "+test=tables",
+      "+test=buffer",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

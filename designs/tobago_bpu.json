@@ -25,7 +25,7 @@
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
@@ -42,7 +42,10 @@
       "+test=config",
       "+test=repair",
       "+test=visibility",
-      "+test=loop"
+      "+test=loop",
+      "+test=tables",
+      "+test=buffer",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",
