@@ -6,18 +6,19 @@
 # -----------------------------------------------------------------------------
 # Settings
 # -----------------------------------------------------------------------------
-# CI_MUTANTS=1 adds the mutant check to the bench steps. CI_BANK_VIEWS=1 times
+# Coverage runs with the bench from RTL freeze on, and the mutant check too
+# (CI_MUTANTS=0 leaves it out of a local run). CI_BANK_VIEWS=1 times
 # the top's early run through the banks' views, which needs a view for every
 # corner. CI_TOP_LAYOUT=1 also places the top level and holds it to the
 # floorplan rules.
-CI_MUTANTS         ?= 0
+CI_MUTANTS         ?= 1
 CI_BANK_VIEWS      ?= 0
 CI_TOP_LAYOUT      ?= 0
-CI_THREADS         ?= 4
+CI_THREADS         ?= 12
 CI_OUT             ?= build/signoff_ci
 
 comma              := ,
-CI_FUNCTION        := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_FUNCTION        := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 BANK_START_DEF     ?= build/bank/pdn.def
 BANK_PLACED_DEF    ?= build/bank/detail.def
