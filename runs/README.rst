@@ -1,0 +1,28 @@
+.. =============================================================================
+.. README.rst
+.. Table of runs of the Tobago-BPU flow
+.. =============================================================================
+
+================
+Tobago-BPU runs
+================
+
+Each row is one run of a level, from the commit named, at the slow corner (SS
+0.63 V 100 C) for setup and the fast corner (FF) for hold, with 5% derates and
+35 ps setup and 8 ps hold uncertainty. Placement figures use placement
+parasitics and ideal clocks, routed figures extracted parasitics and the built
+tree, from the layout tool's own timing unless the stage says sign-off. Area is
+the standard-cell area without fill, taps and macros. A record of each run that
+decided something is in this folder, numbered as in the last column.
+
+========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
+Commit    Level    Stage reached         func WNS    bist WNS   TNS        hold WNS  Overflow  DRC    Area um2    Record
+========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
+a958c6c   bank     detailed placement    -32.8 ps    -136.3 ps  -4,316.9   0.0       n/a       n/a    3,224.6     03
+bb90ea5   top      detailed placement    +119.8 ps   +119.8 ps  0          0.0       0         n/a    3,190       04
+3501ef5   bank     routed, extracted     +24.8 ps    +47.4 ps   0          +6.9      0         0      3,832.6     03
+70dec0c   top      routed, extracted     +54.1 ps    +54.1 ps   0          +10.3     0         0      n/a         06
+654fce2   bank     routed, sign-off      +70.3 ps    +86.3 ps   0          +14.4     0         0      3,871.9     05, 08
+654fce2   top      routed, sign-off      +24.0 ps    +24.0 ps   0          +13.0     0         0      3,573.4     08
+654fce2   both     flat, own script      +21.6 ps    +21.6 ps   0          +5.2      n/a       n/a    n/a         07
+========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
