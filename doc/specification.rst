@@ -697,6 +697,23 @@ utilization counts the macros and reads about 73%. The project's own check
 measures the figure defined here. All sizes in this section are estimates until
 the first placement measures the cell area.
 
+The first layouts of the frozen RTL measured the figures below (records 05 and
+06 of the runs folder), and these outlines are the ones to fix as limits. The
+bank's halo came to 2.16 um on every side, and its height to 132.3 um (490 rows).
+
+============================================  ===============
+Measured                                      Value
+============================================  ===============
+standard cells after scan, before the tree    3,353.9 um2
+core outside macros and halos                 5,962.0 um2
+starting utilization                          56.3%
+bank outline                                  89.424 x 132.300 um
+channel between the two banks of a side       8.052 um
+spine width                                   30.024 um
+die                                           208.872 x 272.700 um
+die area                                      0.0570 mm2
+============================================  ===============
+
 12.2 Die and Spine
 ------------------
 

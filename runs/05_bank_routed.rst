@@ -41,5 +41,5 @@ tree.
 
 After routing the bank holds 27,235 standard cells (3,871.9 um2), of which
 3,183 flops, 15 clock gates and 8,987 buffers and inverters, with 3.1% SLVT. The
-rows are 65.1% full after the tree and repair, against 56.2% at the start.
+rows are 65.1% full after the tree and repair, against 56.3% at the start (3,353.9 um2 of cells over 5,962.0 um2, in an outline of 89.4 by 132.3 um).
 ASAP7 has no antenna rules, so antennas were checked and nothing was repaired.

@@ -25,7 +25,7 @@ and the SRAM power that the requirements give) are estimates.
 | BIST, March C- on all 28 macros | at most 3,500 cycles | 2,576 | bench, bist run |
 | Setup slack at SS 0.63 V 100 C, 5% OCV, every mode | at least 0 | bank +70.3 ps, top +24.0 ps, flat +21.6 ps | sign-off at both levels (run 08), flat script (run 07) |
 | Hold slack at FF and SS | at least 0 | bank +14.4 ps, top +13.0 ps, flat +5.2 ps | sign-off at both levels (run 08), flat script (run 07) |
-| Starting utilization of the banks | 56% | 56.2% | run 03, floorplan check |
+| Starting utilization of the banks | 56% | 56.3% | run 05, floorplan check |
 | Plain channels between partitions | at most 10 um | 8.05 um | run 04, floorplan check |
 | SLVT share of cells | at most 25% | 3.1% bank, 0.0% spine | runs 05 and 06, floorplan check |
 | Static IR drop (estimate) | 1% bank, 2% top | 0.58% bank, 1.02% top | sign-off at both levels (run 08) |
