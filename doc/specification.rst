@@ -862,9 +862,11 @@ Depth                      Bank cells    Registers
 24                         26,953        3,870
 =========================  ============  ============
 
-The spine came to 16,022 cells against the planned 14,000, mostly in the history
-repair (the rotation of the aligned history buffer is about 5,000 cells), so the
-planned spine size is corrected to 16,000 cells and the design to about 104,000.
+The spine came to 16,022 cells against the planned 14,000 in a first synthesis
+of its own, mostly in the history repair (the rotation of the aligned history
+buffer is about 5,000 cells), and to 15,184 in the flow's synthesis, so the
+planned spine size is corrected to 15,000 cells. The flow's synthesis gives
+21,750 cells per bank, and the routed design holds 102,083 cells in all.
 The sign-off configuration sets the cell count at 44,000 for the bank and 28,000
 for the top, twice the planned sizes, and its size check allows 1.5 times that
 setting.

@@ -7,7 +7,7 @@ request with two fetch-block addresses per cycle and returns two predictions of
 four branch slots each, six cycles later, while it takes branch updates as
 read-modify-writes into the cycles that no prediction uses. It is built in ASAP7
 at 850 MHz (1,176 ps) as four hardened banks (`tobago_bank`, seven SRAM macros
-each) and a spine at the top (`tobago_bpu`), about 104,000 cells and 28 SRAMs.
+each) and a spine at the top (`tobago_bpu`), 102,083 cells in all with the 28 SRAMs (run 08).
 
 ![Top level after routing: four banks beside the spine](runs/top.png)
 
