@@ -68,6 +68,10 @@ Open (each stands in `signoff/pending` with its figure):
   hardened bank fails while the bank's own run fails.
 - The specification's limit files set the cell count at twice the
   requirements' planned sizes (44,000 and 28,000 against 22,000 and 14,000).
+- The write-back buffer drains each macro's lowest-numbered entry, not the
+  oldest as the specification says. Data cannot differ, but a buffer-run case
+  on macro 6 showed two unexpected claims and was taken out of the run; both
+  stand in `signoff/pending` until the cause is settled.
 - Known weaknesses: a one-request loop with mispredictions inside it accepted
   0.714 updates per cycle on one seed (run 02), because each repair moves the
   tagged rows; the bank sends one RMW read a cycle, so an aging sweep takes
