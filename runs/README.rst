@@ -13,7 +13,8 @@ Each row is one run of a level, from the commit named, at the slow corner (SS
 parasitics and ideal clocks, routed figures extracted parasitics and the built
 tree, from the layout tool's own timing unless the stage says sign-off. Area is
 the standard-cell area without fill, taps and macros. A record of each run that
-decided something is in this folder, numbered as in the last column.
+decided something is in this folder, numbered as in the last column (records
+01, 02 and 09 are of the testbench and synthesis, and have no row here).
 
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
 Commit    Level    Stage reached         func WNS    bist WNS   TNS        hold WNS  Overflow  DRC    Area um2    Record
