@@ -14,8 +14,9 @@ each) and a spine at the top (`tobago_bpu`), 102,083 cells in all with the 28 SR
 ## Targets and results
 
 The table gives the specification's targets against the figures measured on
-commits 654fce2 (layouts of both levels) and d0f0d09 (testbench). Figures that rest on the SRAM models (typical-only views,
-and the SRAM power that the requirements give) are estimates.
+the layouts of commit 654fce2 and the testbench of commit 4feed0b. Figures that
+rest on the SRAM models (typical-only views, and the SRAM power that the
+requirements give) are estimates.
 
 | Target | Limit | Measured | Where measured |
 |---|---|---|---|
@@ -36,7 +37,8 @@ and the SRAM power that the requirements give) are estimates.
 The design is not signed off. The first whole sign-off run at each level
 (run 08) gave SIGNOFF FAIL: the bank passed 25 checks and the top 27, and what
 failed is listed below and in `signoff/pending`. Timing, DRC, LVS, IR drop,
-power, equivalence, crossings and coverage pass at both levels.
+power, equivalence, crossings and coverage pass at both levels. A later run of
+the mutant check alone (run 09) passes at the top.
 
 The RTL is frozen at commit bef0e17.
 
