@@ -56,13 +56,13 @@ set base_width    8.36
 set halo          2.16
 set stack_gap     0.96
 set channel       6.48
-set row_height    0.27
 set site_width    0.054
-set x_grid        0.432
 
-# Three tagged macros stacked, with a halo above and below the column
+# Three tagged macros stacked, with a halo above and below the column, in the
+# outline of RTL freeze
 set column_height [expr {3 * $macro_height + 2 * $stack_gap}]
-set die_height    [expr {ceil((2 * $halo + $column_height) / $row_height) * $row_height}]
+set die_width     89.424
+set die_height    132.300
 
 # Columns from the west edge: T1 to T3, a channel, T4 to T6, a channel, T0
 set column_x(1) 0.0
@@ -78,15 +78,14 @@ set keepout [expr {($tagged_width + $halo) * $die_height \
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# Starting utilization is the cell area after the scan swap over the core
-# outside the macros and their halos.
-set utilization 0.56
-set die_width [expr {($cell_area / $utilization + $keepout) / $die_height}]
-set die_width [expr {round($die_width / $x_grid) * $x_grid}]
-set least_width [expr {$column_x(3) + $base_width + $halo + $channel}]
-if {$die_width < $least_width} {
-  puts "floorplan: the cell area needs $die_width um, but the macro columns need $least_width um"
-  set die_width [expr {ceil($least_width / $x_grid) * $x_grid}]
+# The outline is fixed at the one that 56% starting utilization gave at RTL
+# freeze (specification, section on the floorplan), so synthesis settings move
+# the utilization and never the outline. Starting utilization is the cell area
+# after the scan swap over the core outside the macros and their halos.
+set least_width  [expr {$column_x(3) + $base_width + $halo + $channel}]
+set least_height [expr {2 * $halo + $column_height}]
+if {$die_width < $least_width || $die_height < $least_height} {
+  error "floorplan: the macro columns need $least_width x $least_height um"
 }
 set free_area [expr {$die_width * $die_height - $keepout}]
 

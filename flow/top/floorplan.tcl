@@ -53,13 +53,19 @@ set bank_gap    1.08
 
 set south_y     0.0
 set north_y     [snap_up [expr {$bank_height + $channel}] $track_grid]
-set die_height  [snap_up [expr {$north_y + $bank_height}] $row_height]
 set channel     [expr {$north_y - $bank_height}]
 
 set spine_west  [snap_up $bank_width $site_width]
 set spine_east  [expr {$spine_west + [snap_up $spine_width $site_width]}]
-set die_width   [expr {$spine_east + $bank_width}]
 set spine_width [expr {$spine_east - $spine_west}]
+
+# The outline is fixed at the one of RTL freeze (specification, section on the
+# floorplan). A bank that no longer fits it stops the floorplan.
+set die_width   208.872
+set die_height  272.700
+if {abs($spine_east + $bank_width - $die_width) > 1e-6 || $north_y + $bank_height > $die_height + 1e-6} {
+  error "floorplan: banks of $bank_width x $bank_height um do not fit the outline $die_width x $die_height um"
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
