@@ -15,8 +15,9 @@ area and pin counts against the floorplan, budgets across the boundaries and
 corners, the clock and reset plan, and the design's own hazards. Every fault below
 was shown with its failing case and fixed in the plan, and the Tobago-BPU
 specification states the fixed behaviour. R9 and R10 come from a second reading of
-the fixed plan. The bench runs named in the last column are runs of the top-level
-testbench.
+the fixed plan. In the last column a bench run is named by its plusarg (for
+example +test=loop) of the top-level testbench, a run record by its number in
+the runs folder, and the project's own checks by their make targets.
 
 The faults and their coverage are listed below.
 
@@ -40,7 +41,9 @@ The faults and their coverage are listed below.
        macro free, an RMW read of the looked-up row shares the lookup's read, and
        a head that waits 32 cycles claims one cycle with req_ready low. Steering is
        kept, because rotating banks would split a hot block's entries.
-     - workload (random, one-request and two-request loop phases), loop
+     - +test=workload (one-request and two-request loop phases), +test=loop,
+       +test=backpressure (a bank with a lookup in every cycle progresses only
+       through claims), run 02
    * - R2
      - Checkpoints were taken per block, so 32 entries wrapped after 16 cycles,
        and a 256-bit buffer held too little behind the 192-bit history. An update
@@ -49,7 +52,8 @@ The faults and their coverage are listed below.
      - 64 checkpoints, one per request, with a sequence bit in the metadata, a
        384-bit history, the 64-request integration rule, and a stale checkpoint
        that clears the history and is counted.
-     - repair (at 63 requests equal to the model, beyond 64 cleared and counted)
+     - +test=repair (repairs 63 requests back against the model, 66 and 90
+       back cleared and counted)
    * - R3
      - The path history was checkpointed at P6, after four or five younger
        wrong-path requests, and requests in P1 to P6 appended 10 to 12 wrong-path
@@ -58,8 +62,8 @@ The faults and their coverage are listed below.
      - Path history checkpointed at P1. A repair accepted at edge U squashes every
        request accepted up to edge U+1, and the redirected request comes at U+2 or
        later.
-     - repair (misprediction in mid-traffic, history and predictions against the
-       model)
+     - +test=repair (mispredictions in mid-traffic, some back to back, and two
+       repairs at consecutive edges, against the model)
    * - R4
      - The banks took the north and south edges except 20 um of spine. Over a bank
        the top has only vertical M7, so pins there cannot reach the spine, and 307
@@ -68,8 +72,8 @@ The faults and their coverage are listed below.
      - high
      - Spine widened to 30 um, every top pin within its span on M5 and M7, and a
        pin strip of at most 8 um as the fallback.
-     - top placement and global route without overflow, floorplan check of pin
-       sides and layers
+     - runs 04 and 06 (top placement and global route without overflow),
+       check-floorplan-top (pin sides and layers)
    * - R5
      - The collar select was held by case analysis in both at-speed modes, so its
        switch (about 490 mux inputs per bank) at the start and end of BIST and of
@@ -77,7 +81,7 @@ The faults and their coverage are listed below.
        operation.
      - medium
      - The select is free in func and held only in bist.
-     - sign-off timing in func at both levels, bist
+     - run 08 (sign-off setup and hold in func and bist at both levels)
    * - R6
      - 3,100 um2 of cells in 78 by 135 um less the macros is 52%, not 56%, and the
        sign-off utilization, which counts macros, reads 73%, so the floorplan check
@@ -85,7 +89,8 @@ The faults and their coverage are listed below.
      - low
      - Starting utilization defined over the core outside macros and halos, and
        the outline derived from it (about 75 by 135 um before halos).
-     - utilization check at each placement
+     - run 05 (56.3% measured), check-floorplan-bank (starting utilization
+       of the placed bank)
    * - R7
      - Banks registered the synchronized reset once more than the spine. After a
        one-cycle reset a bank returned a credit after the spine had reset its
@@ -93,7 +98,8 @@ The faults and their coverage are listed below.
      - low
      - Spine and banks take the reset from the same depth, and rst_n is low for
        at least two cycles.
-     - reset (two-cycle reset in mid-traffic, no queue overflow)
+     - +test=reset (two-cycle reset with claims and full queues, then
+       updates to the same bank)
    * - R8
      - A lookup in the cycle after an RMW read of its row matched the buffer
        before the merged row arrived and read the old row from the SRAM, although
@@ -101,7 +107,9 @@ The faults and their coverage are listed below.
      - low
      - The specification gives the window. A lookup sees the merged row from the
        second cycle after the RMW read, and the old row before that.
-     - visibility (a lookup in each of the three cycles around an RMW read)
+     - +test=visibility (two updates of one row 0 to 3 cycles apart while a
+       loop reads it in every cycle), +test=tables (an allocation in an idle
+       bank against the lookups of the next edges)
    * - R9
      - A tight one-request loop entered with about 24 updates for earlier rows
        outstanding. The loop's banks have no free cycle, each queued command waits
@@ -115,7 +123,8 @@ The faults and their coverage are listed below.
        clean row was not enough: the workload's two-request loop alternates two
        rows in a shared bank, and one claim held it at 1.999 predictions per
        cycle.
-     - loop, workload (loop phases)
+     - +test=loop (one-request loop entered with 24 updates outstanding),
+       +test=workload (loop phases), run 02
    * - R10
      - BIST started with commands queued or in flight. If the banks drop them and
        the spine keeps its counts, credits are lost and upd_ready stays low. If
@@ -123,8 +132,8 @@ The faults and their coverage are listed below.
      - high
      - Banks drop queued and arriving commands without credits, and the spine
        ignores credits during BIST and reloads every count when it ends.
-     - config (BIST start in mid-traffic, then updates to every bank, no queue
-       overflow)
+     - +test=config (BIST start with commands queued, then updates to every
+       bank), +test=bist (BIST start in mid-traffic)
 
 2 Items Found Sound
 ===================

@@ -25,8 +25,8 @@ scan_clk           in    1                    south  scan shift clock, 100 MHz, 
 rst_n              in    1                    south  asynchronous reset, active low
 test_mode          in    1                    south  1 selects scan_clk for every flop
 scan_en            in    1                    south  scan shift enable
-scan_in            in    SCAN_CHAINS          south  chain inputs
-scan_out           out   SCAN_CHAINS          south  chain outputs
+scan_in            in    TOP_SCAN_CHAINS      south  chain inputs
+scan_out           out   TOP_SCAN_CHAINS      south  chain outputs
 req_valid          in    1                    north  request valid
 req_ready          out   1                    north  request ready (register)
 req_addr_0         in    48                   north  fetch-block address of block 0
@@ -45,9 +45,13 @@ status_valid       out   1                    south  status response valid, one-
 status_data        out   32                   south  status response, 0 when status_valid is 0
 =================  ====  ===================  =====  =========================================
 
-SCAN_CHAINS is 4 x BANK_SCAN_CHAINS + SPINE_SCAN_CHAINS. The chains of u_bank_0
-take the lowest bits, followed by those of banks 1 to 3 and then the spine's
-chains.
+TOP_SCAN_CHAINS is 4 x BANK_SCAN_CHAINS + SPINE_SCAN_CHAINS (100). The chains of
+u_bank_0 take the lowest bits, followed by those of banks 1 to 3 and then the
+spine's chains.
+
+The hashes read bits [27:2] of req_addr_0 and bits [27:4] of req_addr_1. The
+other address bits take no part in steering, indexing or tagging, so addresses
+that differ only in them are not told apart.
 
 1.2 Transfers
 -------------
@@ -61,45 +65,50 @@ specification, section 13.1.
 2 Bank Ports
 ============
 
-tobago_bank has the ports below. Every input is registered at the bank boundary
-and every output leaves from a register.
+tobago_bank has the ports below. Every lookup, update, BIST and reset input is
+registered at the bank boundary, and every output leaves from a register.
+test_mode and scan_en reach the collars, the clock gates and the scan flops
+without a port register. scan_in and scan_out are joined to the chains when they
+are stitched after placement, and the RTL ties scan_out low.
 
-=================  ====  ============  ====================================================
-Port               Dir   Bits          Description
-=================  ====  ============  ====================================================
-clk                in    1             clock (clk, or scan_clk in shift)
-sync_rst_n         in    1             synchronized reset, registered once in the bank
-test_mode          in    1             test mode
-scan_en            in    1             scan shift enable
-scan_in            in    BANK_SCAN     chain inputs (BANK_SCAN_CHAINS)
-scan_out           out   BANK_SCAN     chain outputs (BANK_SCAN_CHAINS)
-lookup_valid       in    1             lookup valid
-lookup_row         in    48            rows of T1 to T6, T1 at [7:0]
-lookup_tag         in    72            tags of T1 to T6, T1 at [11:0]
-lookup_base_row    in    8             base row
-lookup_base_block  in    2             base block
-response_valid     out   1             lookup_valid delayed by exactly two cycles
-response_hit       out   24            table t slot s at [4(t-1)+s]
-response_counter   out   72            table t slot s at [12(t-1)+3s+2:12(t-1)+3s]
-response_base      out   8             slot s at [2s+1:2s], counters of the addressed block
-update_valid       in    1             command valid
-update_command     in    101           command (section 5)
-credit_return      out   1             pulse, one command left the queue
-credit_claim       out   1             pulse, the bank needs one cycle without lookups
-bist_active        in    1             collar select, the sequencer owns every macro
-bist_write         in    1             BIST write
-bist_read          in    1             BIST read
-bist_address       in    8             BIST row address
-bist_data          in    1             pattern bit, replicated over the word
-bist_clear         in    1             clears the fail flags
-bist_fail          out   7             sticky fail flag, macro 0 = T0, 1 to 6 = T1 to T6
-=================  ====  ============  ====================================================
+=================  ====  ================  ============================================================
+Port               Dir   Bits              Description
+=================  ====  ================  ============================================================
+clk                in    1                 clock (clk, or scan_clk in shift)
+sync_rst_n         in    1                 synchronized reset, registered once in the bank
+test_mode          in    1                 test mode
+scan_en            in    1                 scan shift enable
+scan_in            in    BANK_SCAN_CHAINS  chain inputs (19)
+scan_out           out   BANK_SCAN_CHAINS  chain outputs (19)
+lookup_valid       in    1                 lookup valid
+lookup_row         in    48                rows of T1 to T6, T1 at [7:0]
+lookup_tag         in    72                tags of T1 to T6, T1 at [11:0]
+lookup_base_row    in    8                 base row
+lookup_base_block  in    2                 base block
+response_valid     out   1                 response of the lookup two edges after its port register
+response_hit       out   24                table t slot s at [4(t-1)+s]
+response_counter   out   72                table t slot s at [12(t-1)+3s+2:12(t-1)+3s]
+response_base      out   8                 slot s at [2s+1:2s], counters of the addressed block
+update_valid       in    1                 command valid
+update_command     in    101               command (section 5)
+credit_return      out   1                 pulse, one command left the queue
+credit_claim       out   1                 pulse, the bank needs one cycle without lookups
+bist_active        in    1                 collar select, the sequencer owns every macro
+bist_write         in    1                 BIST write
+bist_read          in    1                 BIST read
+bist_address       in    8                 BIST row address
+bist_data          in    1                 pattern bit, replicated over the word
+bist_clear         in    1                 clears the fail flags
+bist_fail          out   7                 sticky fail flag, macro 0 = T0, 1 to 6 = T1 to T6
+=================  ====  ================  ============================================================
 
-A lookup registered at edge A+2 gives its response registered at edge A+4. The
-response of a tagged slot hits when the entry's tag equals the lookup's tag of
-that table. response_counter carries every counter whether it hits or not. A BIST
-operation registered at the bank port at edge X is captured by the SRAM at edge
-X+1, and a read mismatch sets the fail flag at edge X+2.
+A lookup whose lookup_valid is sampled at edge X (edge A+2 for request A) gives
+response_valid = 1 with its response registered at edge X+2 (A+4). In reset
+response_valid is 0. The response of a tagged slot hits when the entry's tag
+equals the lookup's tag of that table. response_counter carries every counter
+whether it hits or not. A BIST operation registered at the bank port at edge X
+is captured by the SRAM at edge X+1, and a read mismatch sets the fail flag at
+edge X+2.
 
 3 Predictions
 =============
@@ -154,8 +163,10 @@ Bits         Field
 [159:156]    reserved
 ===========  ===========================================================================
 
-The policy applied to the tables and the history repair of type 1 are given in
-the Tobago-BPU specification, sections 5.2 and 6.
+Only bits [21:4] of the block address (upd_data[23:6]) are read, to find the
+base row and block. The metadata's reserved bits (upd_data[145:140]) and the
+reserved field are ignored. The policy applied to the tables and the history
+repair of type 1 are given in the Tobago-BPU specification, sections 5.2 and 6.
 
 4.2 Configuration Packet
 ------------------------
@@ -401,6 +412,8 @@ outcome is not defined.
 - rst_n is low for at least two clk cycles.
 - The metadata is returned unchanged, and no update carries the metadata of a
   prediction returned before the last reset.
-- test_mode and scan_en are 0 in functional operation and in BIST, and test_mode
-  changes only while no transfer is in progress.
+- test_mode and scan_en are 0 in functional operation and in BIST. scan_clk is
+  held low outside scan shift and clk is held low in scan shift. test_mode
+  changes only while both clocks are held low and no transfer is in progress,
+  because the clock mux is built from plain gates.
 - Reserved fields are driven with 0.

@@ -91,6 +91,7 @@ COMMAND_QUEUE_DEPTH  4              update commands queued per bank
 CLAIM_WAIT           32             cycles before a waiting command claims a cycle
 BANK_SCAN_CHAINS     19             scan chains per bank (section 11.2)
 SPINE_SCAN_CHAINS    24             scan chains of the spine (section 11.2)
+TOP_SCAN_CHAINS      100            scan ports of the top (4 x 19 + 24)
 ===================  =============  ==============================================
 
 Throughout this document edge N is a rising edge of clk, and cycle N is the clock
@@ -671,48 +672,41 @@ nearest the logic. Each column's collars and tag compares sit in the channel eas
 of it, and the write-back buffer, queue and port registers fill the strip along
 the east edge.
 
-Starting utilization is the standard-cell area after scan insertion, before the
-clock tree and repair, over the core area outside the macros and their halos. It
-is 56%. The outline is derived from the estimates below, with a halo of 2 um on
-every macro side that faces standard cells.
+Starting utilization is the standard-cell area after the scan swap, before the
+clock tree and repair, over the core area outside the macros and their halos. The
+specification's target is 56%. The halo is 2.16 um (eight rows, forty sites) on
+every macro side, the macros of a column stand 0.96 um apart, and the channels
+between the columns are 6.48 um wide.
 
-============================================  ===============
-Item                                          Value
-============================================  ===============
-standard cells per bank (estimate)            3,100 um2
-fakeram_256x64, 16.72 x 42.00 um, six         4,213 um2
-fakeram7_256x32, 8.36 x 42.00 um, one         351 um2
-macros per bank                               4,565 um2
-cell region at 56% (3,100 / 0.56)             5,536 um2
-outline before halos (5,536 + 4,565)          10,101 um2
-halos (2 um, three columns)                   1,131 um2
-outline with halos                            11,232 um2
-bank height (three macros of 42 um, margins)  135.0 um
-bank width (11,232 / 135)                     83.2 um
-============================================  ===============
+The outline is the one that 56% starting utilization gave at RTL freeze, and it
+is now fixed at 89.424 x 132.300 um (11,831 um2). Its derivation from the
+synthesized netlist of the frozen RTL is given below (run 05).
 
-Before halos the outline is about 75 by 135 um. A column of three macros is 126 um
-high and leaves 4.5 um above and below within the bank. The sign-off command's
-utilization counts the macros and reads about 73%. The project's own check
-measures the figure defined here. All sizes in this section are estimates until
-the first placement measures the cell area.
+====================================================  =====================
+Item                                                  Value
+====================================================  =====================
+column of three tagged macros with halos              132.24 um
+bank height, whole rows of 0.27 um (490)              132.300 um
+standard-cell area after the scan swap                3,353.9 um2
+macros, six of 16.72 x 42 um, one of 8.36 x 42 um     4,564.6 um2
+macro keep-out, clipped to the outline                5,868.8 um2
+width at 56%, (3,353.9 / 0.56 + 5,868.8) / 132.3      89.63 um
+bank width, nearest multiple of 0.432 um              89.424 um
+bank outline                                          89.424 x 132.300 um
+bank area                                             11,831 um2
+free core (11,831 less 5,868.8)                       5,962.0 um2
+starting utilization (3,353.9 / 5,962.0)              56.3%
+====================================================  =====================
 
-The first layouts of the frozen RTL measured the figures below (records 05 and
-06 of the runs folder), and these outlines are the ones to fix as limits. The
-bank's halo came to 2.16 um on every side, and its height to 132.3 um (490 rows).
-
-============================================  ===============
-Measured                                      Value
-============================================  ===============
-standard cells after scan, before the tree    3,353.9 um2
-core outside macros and halos                 5,962.0 um2
-starting utilization                          56.3%
-bank outline                                  89.424 x 132.300 um
-channel between the two banks of a side       8.052 um
-spine width                                   30.024 um
-die                                           208.872 x 272.700 um
-die area                                      0.0570 mm2
-============================================  ===============
+The layout script of the bank (flow/bank/floorplan.tcl) sets this outline as
+fixed values, so a change of synthesis settings moves the starting utilization
+and not the outline. The script stops when the macro columns no longer fit, and
+its floorplan report gives the starting utilization that results. The floorplan
+check (check-floorplan-bank) measures the same figure on the placed bank and
+fails outside 56% plus or minus 2 points. The rounding of the width to the
+0.432 um grid alone moves the figure by up to 0.6 points. The sign-off command's
+utilization counts the macros and reads 91% on the routed bank (run 08). The
+project's own check measures the figure defined here.
 
 12.2 Die and Spine
 ------------------
@@ -720,27 +714,34 @@ die area                                      0.0570 mm2
 The die is a north-south spine between two columns of banks. u_bank_0 (north-west)
 and u_bank_1 (south-west) are placed R0. u_bank_2 (north-east) and u_bank_3
 (south-east) are their mirror images (MY), so every bank's port edge faces the
-spine. The die is derived below.
+spine. The die is two bank widths and the spine wide, and two bank heights and
+the channel between them high. It is fixed at 208.872 x 272.700 um (56,960 um2),
+derived below.
 
-============================================  ===============
-Item                                          Value
-============================================  ===============
-spine width                                   30.0 um
-channel between the two banks of a side       8.0 um (at most 10)
-core width (83.2 + 30.0 + 83.2)               196.4 um
-core height (135.0 + 8.0 + 135.0)             278.0 um
-die margin, east and west                     0.8 um
-die margin, north and south                   1.0 um
-die                                           198.0 x 280.0 um
-die area                                      0.0554 mm2
-============================================  ===============
+====================================================  =====================
+Item                                                  Value
+====================================================  =====================
+spine width, 30 um in whole sites of 0.054 um         30.024 um
+die width (89.424 + 30.024 + 89.424)                  208.872 um
+north banks, 132.3 + 8.0 um up to the 0.192 um grid   y = 140.352 um
+channel between the two banks of a side               8.052 um (at most 10)
+two bank heights and the channel                      272.652 um
+die height, whole rows of 0.27 um (1,010)             272.700 um
+die                                                   208.872 x 272.700 um
+die area                                              56,960 um2
+====================================================  =====================
+
+The layout script of the top (flow/top/floorplan.tcl) sets this outline as fixed
+values and stops when the banks no longer fit it. Its floorplan report gives the
+bank outline, the spine width and the channel that result.
 
 The spine is 30 um wide because it carries every crossbar wire and every top pin,
-not because of its cells. Its 14,000 cells need about 2,000 um2 against 8,340 um2
-of spine area. The request register and the prediction registers sit at the north
-end of the spine, the update register at the south end, and the return registers
-between the north banks and the die centre. The channels between banks are plain
-channels and hold no cells.
+not because of its cells. Its rows keep 1.08 um clear of the banks' port edges,
+which leaves 27.864 um of rows (7,598 um2), and its cells take 3,573 um2 of them
+after routing (run 08). The request register and the prediction registers sit at
+the north end of the spine, the update register at the south end, and the return
+registers between the north banks and the die centre. The channels between banks
+are plain channels and hold no cells.
 
 12.3 Pins and Layers
 --------------------
@@ -773,11 +774,16 @@ Ports                              External  Internal    Direction
 =================================  ========  ==========  ==============
 req_valid, req_addr_0, req_addr_1  530 ps    611 ps      input
 upd_valid, upd_data                645 ps    496 ps      input
+rst_n, scan_in                     530 ps    611 ps      input
 pred_*, req_ready                  590 ps    551 ps      output
 status_*, upd_ready                470 ps    671 ps      output
-rst_n, test_mode, scan_en          530 ps    611 ps      input
-every port in shift                4.0 ns    5.965 ns    both
+scan_out                           470 ps    671 ps      output
+every data port in shift           4.0 ns    5.965 ns    both
 =================================  ========  ==========  ==============
+
+test_mode, scan_en and the clock that a mode does not use are held by case
+analysis and take no budget. rst_n is also bounded to one period into the reset
+synchronizer and has no hold check, because it is asynchronous.
 
 req_ready takes the prediction budget and upd_ready the status budget, because
 each goes to the unit on its own edge. Every top input meets a port register next
@@ -846,11 +852,11 @@ The core's own grid above M9 is outside both figures.
 13.4 Cell Counts
 ----------------
 
-The planned sizes are 22,000 cells per bank and 14,000 in the spine, about
+The requirements estimate 22,000 cells per bank and 14,000 in the spine, about
 102,000 in all. The write-back buffer depth moves the bank's size the most.
-WRITEBACK_DEPTH is chosen within 8 to 24 at the first synthesis to come nearest
-22,000 cells per bank. The counts below leave out buffers, ties and macros, and
-come from synthesis at the slow corner with registers kept by name.
+WRITEBACK_DEPTH was chosen within 8 to 24 at the first synthesis to come nearest
+22,000 cells per bank (run 01). The counts below leave out buffers, ties and
+macros, and come from synthesis at the slow corner with registers kept by name.
 
 =========================  ============  ============
 Depth                      Bank cells    Registers
@@ -862,14 +868,26 @@ Depth                      Bank cells    Registers
 24                         26,953        3,870
 =========================  ============  ============
 
-The spine came to 16,022 cells against the planned 14,000 in a first synthesis
-of its own, mostly in the history repair (the rotation of the aligned history
-buffer is about 5,000 cells), and to 15,184 in the flow's synthesis, so the
-planned spine size is corrected to 15,000 cells. The flow's synthesis gives
-21,750 cells per bank, and the routed design holds 102,083 cells in all.
-The sign-off configuration sets the cell count at 44,000 for the bank and 28,000
-for the top, twice the planned sizes, and its size check allows 1.5 times that
-setting.
+The measured counts are compared with the estimates in the table below.
+
+============================  ============  ============  ==========================
+Level                         Estimate      Measured      Source
+============================  ============  ============  ==========================
+bank                          22,000        21,750        flow's synthesis, run 08
+spine                         14,000        15,184        flow's synthesis, run 08
+all levels                    102,000       102,083       sign-off count, run 08
+============================  ============  ============  ==========================
+
+The spine is about 8% above its estimate, mostly in the history repair (the
+rotation of the aligned history buffer is about 5,000 cells). A first synthesis
+of the spine alone gave 16,022 cells (run 01).
+
+The ``cells`` setting of the specification's limits is 44,000 for the bank and
+28,000 for the top. It is a ceiling on the synthesized count, not an estimate,
+and it is set at twice each level's estimate because synthesis settings alone
+can move a count by half. The sign-off size check counts the synthesized cells
+without buffers and ties against 1.5 times the setting, and read 21,731 of
+66,000 at the bank and 15,159 of 42,000 at the top (run 08).
 
 14 References
 =============
