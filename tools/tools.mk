@@ -29,7 +29,7 @@ SIM           := poppy sim
 
 # $(SIM_GATE) FILES.. -v CELL_MODELS --top TOP [+PLUSARGS]
 # Netlists start from X with the cell models' timing checks and delays off.
-SIM_GATE      := $(SIM) -nospecify --timescale 1ns/1ps
+SIM_GATE      := $(SIM) -nospecify --timescale 1ns/1ps --threads $(THREADS)
 
 # -----------------------------------------------------------------------------
 # Equivalence
