@@ -1,6 +1,6 @@
 # =============================================================================
 # checks.mk
-# Scan shift, reset and flat timing checks of the netlists
+# Scan shift, reset, BIST, flat timing and clock figures of the netlists
 # =============================================================================
 
 # The checks also run on their own, with make -f checks.mk
@@ -12,7 +12,9 @@ endif
         check-reset-x check-reset-x-bank-synth check-reset-x-bank-final \
         check-reset-x-top-synth check-reset-x-top-final \
         check-flat-timing check-flat-timing-slow check-flat-timing-fast \
-        check-estimated-parasitics check-own-faults
+        check-estimated-parasitics check-own-faults \
+        check-bist-gate check-bist-gate-bench check-bist-gate-macros \
+        report-clocks report-clocks-slow report-clocks-fast
 
 # -----------------------------------------------------------------------------
 # Netlists
@@ -178,6 +180,73 @@ check-flat-timing-slow check-flat-timing-fast: check-flat-timing-%: $(if $(filte
 	@echo "$@: $$(grep -m 1 '^flat timing: ' $(CHECK_OUT)/flat_timing_$*.out)"
 
 # -----------------------------------------------------------------------------
+# BIST through every partition
+# -----------------------------------------------------------------------------
+# The top netlist runs with the bank netlist at all four instances. The
+# testbench's BIST run starts March C- from a configuration packet, judges
+# status page 0 and the run's length against its model, and plants single
+# faults. The own bench then gives one macro of each bank a stuck bit at once.
+BIST_FAULTS         ?= tests/gate/bist_faults.txt
+BIST_FAULT_SOURCES  := rtl/tobago_pkg.sv $(MACRO_MODELS) -v $(CELL_MODELS)
+
+# $(call bist_sim,NAME,SOURCES,TOP,PLUSARGS,PASS LINE)
+# The testbench reports its faults as ERROR lines and ends with exit 0, so
+# only its pass line passes.
+define bist_sim
+	@mkdir -p $(CHECK_OUT)
+	@timeout $(CHECK_TIMEOUT) $(SIM_GATE) $(2) --top $(3) $(4) > $(CHECK_OUT)/$(1).log 2>&1; \
+	status=$$?; \
+	line=$$(grep -m 1 -E '^ERROR edge|bist gate: |watchdog' $(CHECK_OUT)/$(1).log | sed -E 's/^.*(bist gate: )/\1/'); \
+	if [ $$status -eq 124 ]; then \
+	  echo "$@: FAIL the simulation ran past $(CHECK_TIMEOUT) s, see $(CHECK_OUT)/$(1).log"; exit 1; \
+	elif [ $$status -ne 0 ]; then \
+	  echo "$@: FAIL $${line:-the simulator stopped with exit $$status, see $(CHECK_OUT)/$(1).log}"; exit 1; \
+	elif ! grep -q -E '$(5)' $(CHECK_OUT)/$(1).log; then \
+	  echo "$@: FAIL $${line:-the bench ended without its result line, see $(CHECK_OUT)/$(1).log}"; exit 1; \
+	fi
+endef
+
+check-bist-gate: check-bist-gate-bench check-bist-gate-macros
+
+check-bist-gate-bench: $(CELL_MODELS)
+	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
+	$(call bist_sim,bist_bench,$(GATE_SOURCES) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) model/tobago_model.sv tb/tobago_tb.sv,tobago_tb,+test=bist,^BENCH PASS)
+	@echo "$@: BENCH PASS, BIST runs done after $$(awk '/^BIST done after/ { print $$4 }' $(CHECK_OUT)/bist_bench.log | paste -s -d ' ') cycles"
+
+check-bist-gate-macros: $(CELL_MODELS)
+	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(BIST_FAULTS))
+	$(call bist_sim,bist_macros,$(BIST_FAULT_SOURCES) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) tests/gate/tobago_bpu_bist_tb.sv,tobago_bpu_bist_tb,+faults=$(BIST_FAULTS),^bist gate: .* reported exactly)
+	@echo "$@: $$(grep -m 1 '^bist gate: ' $(CHECK_OUT)/bist_macros.log)"
+
+# -----------------------------------------------------------------------------
+# Clock figures
+# -----------------------------------------------------------------------------
+# Insertion delay and skew at the port registers of each bank instance and of
+# the spine, in every mode, and the SLVT share of both levels. Each corner
+# reads the parasitics written for it.
+CLOCK_MODES         ?= func bist shift
+CLOCK_TOP_SPEF      ?= build/top/tobago_bpu_$*.spef
+CLOCK_BANK_SPEF     ?= build/bank/tobago_bank_$*.spef
+
+report-clocks: report-clocks-slow report-clocks-fast
+
+report-clocks-slow report-clocks-fast: report-clocks-%:
+	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(CLOCK_TOP_SPEF) $(CLOCK_BANK_SPEF))
+	@mkdir -p $(CHECK_OUT)
+	@CLOCK_CORNER=$* CLOCK_MODES="$(CLOCK_MODES)" \
+	  CLOCK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CLOCK_BANK_NETLIST=$(BANK_FINAL_NETLIST) \
+	  CLOCK_TOP_SPEF=$(CLOCK_TOP_SPEF) CLOCK_BANK_SPEF=$(CLOCK_BANK_SPEF) \
+	  CLOCK_REPORT=$(CHECK_OUT)/clock_figures_$*.rpt \
+	  timeout $(CHECK_TIMEOUT) $(TIMER) -log $(CHECK_OUT)/clock_figures_$*.log scripts/clock_figures.tcl \
+	  > $(CHECK_OUT)/clock_figures_$*.out 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^clock figures: .* corner' $(CHECK_OUT)/clock_figures_$*.out; then \
+	  line=$$(grep -m 1 -E '^clock figures: FAIL|ERROR' $(CHECK_OUT)/clock_figures_$*.out); \
+	  echo "$@: $${line:-FAIL the timer stopped with exit $$status, see $(CHECK_OUT)/clock_figures_$*.out}"; exit 1; \
+	fi
+	@echo "$@: $$(grep -m 1 '^clock figures: ' $(CHECK_OUT)/clock_figures_$*.out)"
+
+# -----------------------------------------------------------------------------
 # Planted faults
 # -----------------------------------------------------------------------------
 # Each case gives one check a bad input, and the check must fail on it with
@@ -187,7 +256,7 @@ FAULTS              := $(CHECK_ROOT)/faults
 FAULT_DATABASE      ?= build/bank/detail.odb
 FAULT_NETLIST       ?= build/bank/detail.v
 FAULT_CASES         := scan-broken scan-joined scan-inverter scan-report \
-                       reset-unreset flat-negative flat-no-spef
+                       reset-unreset flat-negative flat-no-spef bist-status
 
 .PHONY: $(addprefix own-fault-,$(FAULT_CASES))
 
@@ -242,3 +311,7 @@ own-fault-flat-negative:
 
 own-fault-flat-no-spef:
 	$(call expect_failure,flat_no_spef,cannot read $(FAULTS)/absent.spef,check-flat-timing-fast CHECK_STAGE=detail TOP_SPEF=$(FAULTS)/absent.spef)
+
+# Bank 2's T4 fault is expected at the flag of T3
+own-fault-bist-status:
+	$(call expect_failure,bist_status,status page 0 fail flags 8040201,check-bist-gate-macros BIST_FAULTS=tests/cases/bist_wrong_status.txt)

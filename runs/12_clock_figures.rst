@@ -1,0 +1,97 @@
+.. =============================================================================
+.. 12_clock_figures.rst
+.. Clock arrival at the port registers, and SLVT share
+.. =============================================================================
+
+==============================================
+Run 12: Clock figures at the port registers
+==============================================
+
+The figures come from the routed bank and top of commit 654fce2, as rebuilt
+in a later full build: the bank's final netlist, the top's final netlist, and
+the slow and fast SPEF of each level. `make report-clocks` runs
+scripts/clock_figures.tcl once a corner. It links the top flat with the bank
+netlist at all four instances, reads each bank's SPEF at its instance path,
+reads the mode's constraints with propagated clocks and then removes their 5%
+derates, so the figures are nominal. Arrival is the rising edge at the clock
+pin of each register. Skew is the spread of those arrivals within a group.
+
+Port registers are the flops that the ports meet first. They were traced in
+functional mode through combinational logic to the first register stage, from
+the inputs forward and from the outputs back, with the clock, scan and test
+pins left out. The groups are listed below.
+
+================  ============================  =========
+Group             Traced from                   Registers
+================  ============================  =========
+u_bank_0 to 3     the bank's own pins           308 each
+spine             the top's ports               421
+spine to banks    the bank pins, spine side     534
+================  ============================  =========
+
+The table below gives the arrival in functional and shift mode. BIST mode gives
+the functional figures to the tenth of a picosecond, because both modes take
+clk through the same clock mux.
+
+================  ======  =======  =======  =======  =======  =======  =======
+Group             Corner  func     func     func     shift    shift    shift
+                          min ps   max ps   skew ps  min ps   max ps   skew ps
+================  ======  =======  =======  =======  =======  =======  =======
+u_bank_0          SS      493.0    526.6    33.6     492.0    525.6    33.6
+u_bank_1          SS      491.7    525.3    33.6     490.7    524.3    33.6
+u_bank_2          SS      492.9    526.5    33.6     491.9    525.5    33.6
+u_bank_3          SS      491.4    524.9    33.6     490.4    523.9    33.6
+spine             SS      522.6    531.9    9.4      521.6    531.0    9.4
+spine to banks    SS      523.8    532.5    8.7      522.8    531.5    8.7
+every group       SS      491.4    532.5    41.1     490.4    531.5    41.1
+u_bank_0          FF      270.3    283.6    13.4     269.2    282.6    13.4
+u_bank_1          FF      271.2    284.6    13.4     270.2    283.6    13.4
+u_bank_2          FF      270.2    283.5    13.4     269.1    282.5    13.4
+u_bank_3          FF      270.9    284.3    13.4     269.9    283.2    13.4
+spine             FF      280.2    287.4    7.2      279.2    286.4    7.2
+spine to banks    FF      280.5    290.3    9.8      279.5    289.2    9.8
+every group       FF      270.2    290.3    20.1     269.1    289.2    20.1
+================  ======  =======  =======  =======  =======  =======  =======
+
+The four banks agree within 1.7 ps, so the flipped pair (u_bank_2 and
+u_bank_3) sees the same tree as the other. Inside a bank the port registers
+spread by 33.6 ps at SS, and the earliest of them arrive about 31 ps before the
+spine's registers that face the banks. A path from the spine into a bank can
+therefore be captured up to 41.1 ps before it is launched, which costs setup
+time and adds hold margin.
+
+.. code-block:: text
+
+   mode   corner clock    group            registers    min ps    max ps   skew ps
+   func   slow   clk      u_bank_0               308     493.0     526.6      33.6
+   func   slow   clk      spine to banks         534     523.8     532.5       8.7
+   shift  fast   scan_clk every group           2187     269.1     289.2      20.1
+
+The SLVT share of the standard cells is given below, counted from the same
+netlists with the Liberty areas. The bank is one instance, and the top holds
+the spine and four banks. The netlists hold no tap, filler or decap cells.
+
+=========  =======  =====  ======  =========  ========  ======
+Level      Cells    SLVT   Share   Area um2   SLVT um2  Share
+=========  =======  =====  ======  =========  ========  ======
+bank       27,235   838    3.1%    3,871.9    91.2      2.4%
+spine      25,578   118    0.5%    3,573.4    9.7       0.3%
+top        134,518  3,470  2.6%    19,061.1   374.6     2.0%
+=========  =======  =====  ======  =========  ========  ======
+
+Every level is far inside the specification's 25%. The README gives 0.0% for
+the spine, from runs 05 and 06. The routed spine of this build holds 118 SLVT
+cells (0.5%), of which 110 are buffers, inverters and OR gates.
+
+Not measured:
+
+- The typical corner, and arrival with the derates, which moves the late edge
+  by 5% and the early edge by 5% the other way.
+- Skew between each launching and capturing pair with common path pessimism
+  removed, which the sign-off command reports. The spread above bounds the
+  nominal skew of any pair inside one group.
+- The clock pins of the SRAM macros and the clock gates, which are not port
+  registers, and the macros' internal clock latency.
+- A separate extraction for each corner. The slow and fast SPEF files of each
+  level hold the same extraction and differ only in the last digit, so the
+  corners differ in cell delay alone.
