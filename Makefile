@@ -237,18 +237,32 @@ FORCE:
 # Hand-off views
 # -----------------------------------------------------------------------------
 HANDOFF       := build/handoff
+HANDOFF_RUN   ?= unnamed
 
 .PHONY: handoff signoff
 
+# Merged GDS, abstract, Liberty at SS, TT and FF, final netlist, parasitics
+# per corner and constraints per mode of each level, with a manifest that
+# names the commit and the run.
 handoff: bank top
-	@mkdir -p $(HANDOFF)/bank $(HANDOFF)/top
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bank $(HANDOFF)/top
 	cp $(BANK)/tobago_bank.gds $(BANK)/tobago_bank.lef $(BANK)/tobago_bank_final.v $(HANDOFF)/bank/
 	cp $(BANK)/tobago_bank_slow.lib $(BANK)/tobago_bank_typical.lib $(BANK)/tobago_bank_fast.lib $(HANDOFF)/bank/
-	cp $(BANK)/tobago_bank_slow.spef $(BANK)/tobago_bank_fast.spef $(HANDOFF)/bank/
+	cp $(BANK)/tobago_bank_slow.spef $(BANK)/tobago_bank_typical.spef $(BANK)/tobago_bank_fast.spef $(HANDOFF)/bank/
 	cp constraints/tobago_bank_func.sdc constraints/tobago_bank_bist.sdc constraints/tobago_bank_shift.sdc $(HANDOFF)/bank/
 	cp $(TOP)/tobago_bpu.gds $(TOP)/tobago_bpu.lef $(TOP)/tobago_bpu_final.v $(HANDOFF)/top/
-	cp $(TOP)/tobago_bpu_slow.spef $(TOP)/tobago_bpu_fast.spef $(HANDOFF)/top/
+	cp $(TOP)/tobago_bpu_slow.lib $(TOP)/tobago_bpu_typical.lib $(TOP)/tobago_bpu_fast.lib $(HANDOFF)/top/
+	cp $(TOP)/tobago_bpu_slow.spef $(TOP)/tobago_bpu_typical.spef $(TOP)/tobago_bpu_fast.spef $(HANDOFF)/top/
 	cp $(TOP)/tobago_bpu_func.sdc $(TOP)/tobago_bpu_bist.sdc $(TOP)/tobago_bpu_shift.sdc $(HANDOFF)/top/
+	@commit=$$(git rev-parse --short=12 HEAD); \
+	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with local changes"; fi; \
+	{ echo "Tobago-BPU hand-off views"; \
+	  echo "commit  $$commit"; \
+	  echo "run     $(HANDOFF_RUN)"; \
+	  echo "Timing views rest on the SRAMs' typical-only Liberty at every corner, so their figures are estimates."; \
+	  echo; \
+	  cd $(HANDOFF) && find bank top -type f | sort | xargs sha256sum; } > $(HANDOFF)/MANIFEST
+	@echo "handoff: $$(grep -c ' bank/\| top/' $(HANDOFF)/MANIFEST) files in $(HANDOFF), $$(sed -n 2p $(HANDOFF)/MANIFEST)"
 
 # -----------------------------------------------------------------------------
 # Sign-off

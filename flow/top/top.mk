@@ -152,20 +152,26 @@ $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/route.hash
 # -----------------------------------------------------------------------------
 # Views for hand-off
 # -----------------------------------------------------------------------------
+TOP_HANDOFF_CORNERS := slow typical fast
+TOP_BANK_CORNER_VIEWS := $(TOP_BANK_FAST) $(BANK)/tobago_bank_typical.lib
+
 TOP_VIEWS      := $(TOP)/tobago_bpu_final.v \
                   $(TOP)/tobago_bpu.lef \
-                  $(foreach corner,$(TOP_CORNERS),$(TOP)/tobago_bpu_$(corner).spef) \
+                  $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP)/tobago_bpu_$(corner).spef $(TOP)/tobago_bpu_$(corner).lib) \
                   $(foreach mode,$(TOP_MODES),$(TOP)/tobago_bpu_$(mode).sdc)
 
 views-top: $(TOP_VIEWS)
 
-$(TOP)/handoff_%.hash: $(TOP)/final.odb flow/top/handoff.tcl $(TOP_SETUP) $(TOP_BANK_VIEWS) $(TOP_BANK_FAST) FORCE
+$(TOP)/handoff_%.hash: $(TOP)/final.odb flow/top/handoff.tcl $(TOP_SETUP) $(TOP_BANK_VIEWS) $(TOP_BANK_CORNER_VIEWS) constraints/tobago_bpu_func.sdc FORCE
 	$(stamp)
 
-$(TOP)/tobago_bpu_slow.spef $(TOP)/tobago_bpu_final.v $(TOP)/tobago_bpu.lef &: $(TOP)/handoff_slow.hash
+$(TOP)/tobago_bpu_slow.spef $(TOP)/tobago_bpu_slow.lib $(TOP)/tobago_bpu_final.v $(TOP)/tobago_bpu.lef &: $(TOP)/handoff_slow.hash
 	CORNER=slow $(PNR) -log $(TOP)/handoff_slow.log flow/top/handoff.tcl
 
-$(TOP)/tobago_bpu_fast.spef: $(TOP)/handoff_fast.hash
+$(TOP)/tobago_bpu_typical.spef $(TOP)/tobago_bpu_typical.lib &: $(TOP)/handoff_typical.hash
+	CORNER=typical $(PNR) -log $(TOP)/handoff_typical.log flow/top/handoff.tcl
+
+$(TOP)/tobago_bpu_fast.spef $(TOP)/tobago_bpu_fast.lib &: $(TOP)/handoff_fast.hash
 	CORNER=fast $(PNR) -log $(TOP)/handoff_fast.log flow/top/handoff.tcl
 
 # -----------------------------------------------------------------------------
