@@ -270,12 +270,14 @@ handoff: bank top
 # Both levels from a clean checkout to GDS, then the sign-off command at each
 # level, bank first, and the project's own checks. Every step runs, and the
 # target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_JOBS  ?= 6
+SIGNOFF_ARGS  ?=
 
 signoff: handoff
 	@failed=0; \
-	signoff run signoff/tobago_bank.toml -j $(SIGNOFF_JOBS) || failed=1; \
-	signoff run signoff/tobago_bpu.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/tobago_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/tobago_bpu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory -k check-scan check-reset-x check-flat-timing check-bist-gate \
 	  check-floorplan-bank check-floorplan-top || failed=1; \
 	test $$failed -eq 0
