@@ -392,8 +392,17 @@ later one decides the final state.
 Each bank holds a write-back buffer of WRITEBACK_DEPTH row writes, each with its
 macro, row and data (64 bits, or 32 for T0). A lookup or an RMW read of a
 (macro, row) takes the youngest buffered copy of that row. The buffer drains into
-the SRAM oldest first per macro. A drain writes the same data that a read would
-take from the buffer, so a drain never changes the value that any read returns.
+the SRAM oldest first per macro, by the order in which the entries were
+allocated. A second write to a buffered row merges into its entry and keeps the
+entry's age. A drain writes the same data that a read would take from the buffer,
+so a drain never changes the value that any read returns.
+
+Because no younger entry of its macro drains first, an entry drains at the
+latest at its macro's WRITEBACK_DEPTH-th drain after its allocation. Drains need
+free cycles, so the wait in cycles is bounded only while the queue head waits
+for the buffer, which leads to a claim (section 7.4) within 32 cycles. While
+lookups hold a macro and no command waits, its entries stay buffered, and every
+read of their rows takes them from the buffer.
 
 Each macro also keeps two clean rows, the last two distinct rows that lookups
 read on it from the SRAM or the buffer, each with its row index. A lookup of
