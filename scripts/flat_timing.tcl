@@ -171,14 +171,42 @@ foreach mode $modes {
   close $paths
   report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 >> $paths_file
 
-  # Worst setup path through each bank's pins, which crosses its boundary
+  # Worst path through each bank's pins, which crosses its boundary, at the
+  # corner's own check: setup at the slow corner, hold at the fast
+  set boundary_delay [dict get {slow max fast min} $corner]
+  set boundary_check [dict get {max setup min hold} $boundary_delay]
   set paths [open $paths_file a]
-  puts $paths "\n# $mode at $corner: worst setup path through each bank's pins"
+  puts $paths "\n# $mode at $corner: worst $boundary_check path through each bank's pins"
   close $paths
   foreach bank $banks {
-    report_checks -path_delay max -through [get_pins $bank/*] -digits 1 >> $paths_file
+    # Scan pins count in shift mode only, where they carry the chains
+    set boundary_pins {}
+    foreach pin [get_pins $bank/*] {
+      if {$mode eq "shift" || ![string match "$bank/scan_*" [get_full_name $pin]]} {
+        lappend boundary_pins $pin
+      }
+    }
+    set worst [find_timing_paths -path_delay $boundary_delay -through $boundary_pins]
+    if {[llength $worst] == 0} {
+      fail "$mode at $corner: no $boundary_check path through the pins of $bank"
+    }
+    set path [lindex $worst 0]
+    lappend boundary($mode) [format "%-6s %-6s %-10s %-5s %8.1f ps  %s -> %s" $mode $corner $bank \
+      $boundary_check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    report_checks -path_delay $boundary_delay -through $boundary_pins -digits 1 >> $paths_file
   }
 }
+
+# Worst boundary path of each bank instance in every mode
+set report [open $report_file a]
+puts $report "\nWorst path across each bank boundary"
+foreach mode $modes {
+  foreach line $boundary($mode) {
+    puts $report $line
+  }
+}
+close $report
 
 # The table of every mode comes first, then the paths
 set paths  [open $paths_file r]
