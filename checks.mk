@@ -13,7 +13,7 @@ endif
         check-reset-x-top-synth check-reset-x-top-final \
         check-flat-timing check-flat-timing-slow check-flat-timing-fast \
         check-estimated-parasitics check-own-faults \
-        check-bist-gate check-bist-gate-bench check-bist-gate-macros \
+        check-bist-gate check-bist-gate-bench check-bist-gate-macros check-capture-gate \
         report-clocks report-clocks-slow report-clocks-fast
 
 # -----------------------------------------------------------------------------
@@ -213,6 +213,19 @@ check-bist-gate-bench: $(CELL_MODELS)
 	$(call bist_sim,bist_bench,$(GATE_SOURCES) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) model/tobago_model.sv tb/tobago_tb.sv,tobago_tb,+test=bist,^BENCH PASS)
 	@echo "$@: BENCH PASS, BIST runs done after $$(awk '/^BIST done after/ { print $$4 }' $(CHECK_OUT)/bist_bench.log | paste -s -d ' ') cycles"
 
+# -----------------------------------------------------------------------------
+# Capture through every macro collar
+# -----------------------------------------------------------------------------
+# The testbench's capture run on the final netlists: in test mode each lookup
+# puts its macro's pins on the collar's observe XOR, the compactor captures the
+# word at one scan_clk edge, and the read bypass hands it to the tag compare.
+# The words checked are the ones the RTL capture run checks, for all seven
+# macros of each bank.
+check-capture-gate: $(CELL_MODELS)
+	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
+	$(call bist_sim,capture_bench,$(GATE_SOURCES) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) model/tobago_model.sv tb/tobago_tb.sv,tobago_tb,+test=capture,^BENCH PASS)
+	@echo "$@: BENCH PASS, $$(grep -m 1 '^capture: .* predictions checked' $(CHECK_OUT)/capture_bench.log)"
+
 check-bist-gate-macros: $(CELL_MODELS)
 	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(BIST_FAULTS))
 	$(call bist_sim,bist_macros,$(BIST_FAULT_SOURCES) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) tests/gate/tobago_bpu_bist_tb.sv,tobago_bpu_bist_tb,+faults=$(BIST_FAULTS),^bist gate: .* reported exactly)
@@ -256,7 +269,8 @@ FAULTS              := $(CHECK_ROOT)/faults
 FAULT_DATABASE      ?= build/bank/detail.odb
 FAULT_NETLIST       ?= build/bank/detail.v
 FAULT_CASES         := scan-broken scan-joined scan-inverter scan-report \
-                       reset-unreset flat-negative flat-no-spef bist-status
+                       reset-unreset flat-negative flat-no-spef bist-status \
+                       capture-stuck
 
 .PHONY: $(addprefix own-fault-,$(FAULT_CASES))
 
@@ -315,3 +329,8 @@ own-fault-flat-no-spef:
 # Bank 2's T4 fault is expected at the flag of T3
 own-fault-bist-status:
 	$(call expect_failure,bist_status,status page 0 fail flags 8040201,check-bist-gate-macros BIST_FAULTS=tests/cases/bist_wrong_status.txt)
+
+# T1's compactor bit 3 never captures the observe word, in every bank instance
+own-fault-capture-stuck:
+	$(call plant,compactor_stuck)
+	$(call expect_failure,capture_stuck,capture: bank 0 table 1,check-capture-gate BANK_FINAL_NETLIST=$(FAULTS)/compactor_stuck.v)

@@ -116,6 +116,22 @@ switch $fault {
     $data disconnect
     $data connect [[$flop findITerm QN] getNet]
   }
+  compactor_stuck {
+    # Bit 3 of T1's compactor takes its own inverted output in place of the observe word
+    set flop ""
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[is_flop $inst] && [string match {g_macro\[1\].u_collar.compactor\[3\]*} $name]} {
+        set flop $inst
+      }
+    }
+    if {$flop eq ""} {
+      error "no flop of T1's compactor bit 3"
+    }
+    set data [$flop findITerm D]
+    $data disconnect
+    $data connect [[$flop findITerm QN] getNet]
+  }
   default {
     error "unknown netlist fault $fault"
   }
