@@ -48,7 +48,8 @@
       "+test=loop",
       "+test=tables",
       "+test=buffer",
-      "+test=scan"
+      "+test=scan",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,7 +45,8 @@
       "+test=loop",
       "+test=tables",
       "+test=buffer",
-      "+test=scan"
+      "+test=scan",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",
