@@ -18,8 +18,9 @@ and every field seen at them are given in the Tobago-BPU interface document, and
 its behaviour in the Tobago-BPU specification.
 
 Figures in this document name the run that measured them, as numbered in the
-runs folder. Run 08 is the first whole sign-off run at both levels, on the
-layouts of commit 654fce2. Figures that rest on the SRAM models, which have
+runs folder. Run 13 is the latest whole sign-off run at both levels, made by
+make signoff from a clean checkout of commit 4eede42, with the write-back buffer
+draining oldest first. Figures that rest on the SRAM models, which have
 typical-only views, or on the SRAM power that the requirements give (4 mW per
 256x64 macro, 2 mW per 256x32 macro) are marked as estimates.
 
@@ -72,15 +73,15 @@ Every signal pin lies within the spine's rows, from x = 90.504 to 118.368 um,
 because the banks block M1 to M6 and the block has no horizontal signal layer
 above them. Requests and predictions face the fetch unit on the north edge, and
 updates, status, clocks, reset and test ports face branch resolution on the south
-edge. The pin counts of the layouts of run 08 are given below.
+edge. The pin counts of the block's abstract of run 13 are given below.
 
 =====  ==============================================  =====  =====  =====
 Edge   Ports                                           M5     M7     Pins
 =====  ==============================================  =====  =====  =====
-north  req_valid, req_ready, req_addr_0, req_addr_1,   168    139    307
+north  req_valid, req_ready, req_addr_0, req_addr_1,   175    132    307
        pred_valid, pred_taken_*, pred_hit_*,
        pred_meta_*
-south  upd_valid, upd_ready, upd_data, status_valid,   226    174    400
+south  upd_valid, upd_ready, upd_data, status_valid,   223    177    400
        status_data, clk, scan_clk, rst_n, test_mode,
        scan_en, scan_in, scan_out
 =====  ==============================================  =====  =====  =====
@@ -100,18 +101,18 @@ budgets of section 4 leave the outside little time for wire.
 A bank has every signal pin on its port edge, which is the east edge as drawn
 (x = 89.38 um) and faces the spine in both orientations. The lookup and response
 ports take the north half of that edge, toward the fetch unit, and the rest take
-the south half. The pin counts of the bank's layout of run 08 are given below.
+the south half. The pin counts of the bank's abstract of run 13 are given below.
 
 ======  =======================================================  =====  =====  =====
 Half    Ports                                                    M4     M6     Pins
 ======  =======================================================  =====  =====  =====
-north   lookup_*, response_*                                     149    87     236
-south   update_*, credit_*, bist_*, clk, sync_rst_n, test_mode,  109    57     166
+north   lookup_*, response_*                                     146    90     236
+south   update_*, credit_*, bist_*, clk, sync_rst_n, test_mode,  113    53     166
         scan_en, scan_in, scan_out
 ======  =======================================================  =====  =====  =====
 
-A bank's supply pins are its M6 straps (75 shapes each of VDD and VSS), which
-cross the whole bank, over the macros too.
+A bank's supply pins are its M6 straps, 25 each of VDD and VSS (75 shapes each
+in the abstract), which cross the whole bank, over the macros too.
 
 3.3 Layers
 ----------
@@ -183,8 +184,8 @@ every port     both       shift        4.0 ns                     5.965 ns
 Inputs from the spine therefore arrive by 647 ps after the clock, and outputs
 leave the bank by 470 ps (40% of the period). At the top the spine's side of
 each boundary path is timed against the bank's timing model, and the project's
-flat timing script times both levels together (run 07, +21.6 ps setup at SS and
-+5.2 ps hold at FF).
+flat timing script times both levels together. In run 13 it gave +51.8 ps of
+setup slack at SS and -1.3 ps of hold slack at FF (section 12).
 
 5 Clocking
 ==========
@@ -216,28 +217,84 @@ constraints assume both.
 ----------------------------
 
 The top's tree is balanced so that the banks' registers, counted through each
-bank's own latency, arrive close to the spine's. The figures of run 08 are given
-below. The arrival is the mean clock arrival at the port registers, counted from
-the clk pin of the level.
+bank's own latency, arrive close to the spine's. The mean clock arrival at the
+port registers, as the sign-off command measured it at each level in run 13, is
+given below. It counts from the clock pin of the level.
 
 ==========================================  =========  =========  =========
-Figure (run 08)                             SS         TT         FF
+Figure (run 13)                             SS         TT         FF
 ==========================================  =========  =========  =========
-block, clk pin to port registers            519.8 ps   367.3 ps   280.7 ps
-block, scan_clk pin to port registers       518.6 ps   365.8 ps   279.1 ps
-bank, clk pin to port registers (estimate)  268.5 ps   187.6 ps   142.2 ps
+block, clk pin to port registers            502.0 ps   359.9 ps   279.1 ps
+block, scan_clk pin to port registers       504.3 ps   361.1 ps   279.7 ps
+bank, clk pin to port registers (estimate)  262.3 ps   182.8 ps   138.8 ps
 ==========================================  =========  =========  =========
 
-The clock skew is 15 ps at the top and 37 ps in the bank, and the skew of the port
-registers about their mean arrival is 6.6 ps at the top and 23.0 ps in the bank,
-at SS (run 08). The largest clock slew at a register is 37.3 ps at the top and
-28.2 ps in the bank, at TT (run 08). The bank's figures count the SRAMs' clock
-pins from their typical-only views and are estimates.
+The clock skew is 21.8 ps at the top and 36.1 ps in the bank. The largest
+distance of a port register's arrival from the mean is 9.8 ps at the top and
+13.8 ps in the bank at SS, and 22.7 ps in the bank at FF. The largest clock slew
+at a register is 37.9 ps at the top and 26.4 ps in the bank, at TT. All of these
+come from run 13. The bank's figures count the SRAMs' clock pins from their
+typical-only views and are estimates.
+
+Timed flat, with the final netlists and parasitics of both levels, the port
+registers of each bank instance and of the spine see the insertion delay and
+skew given below (make report-clocks, run 13). Arrival is the rising edge at
+each register's clock pin, counted from the block's clk pin (scan_clk in shift),
+without the 5% derates. A bank instance's port registers are the 308 flops of
+the first register stage behind its inputs and the last before its outputs. The
+spine's are traced in the same way from the block's ports (421 flops) and from
+the bank pins on the spine's side (534 flops). BIST gives the functional
+figures exactly, because both modes take clk through the same clock mux. The
+bank rows count the SRAMs' clock pins from their typical-only views and are
+estimates.
+
+=======================  ==========  ======  ======  ======  ======  ======  ======
+Port registers           Modes       SS min  SS max  SS      FF min  FF max  FF
+                                     ps      ps      skew    ps      ps      skew
+=======================  ==========  ======  ======  ======  ======  ======  ======
+u_bank_0 (estimate)      func, bist  480.2   500.2   20.0    268.5   290.4   21.8
+u_bank_0 (estimate)      shift       483.2   503.2   20.0    269.5   291.4   21.8
+u_bank_1 (estimate)      func, bist  474.9   494.9   20.0    269.2   291.0   21.8
+u_bank_1 (estimate)      shift       477.9   497.9   20.0    270.2   292.0   21.8
+u_bank_2 (estimate)      func, bist  480.0   500.0   20.0    268.4   290.2   21.8
+u_bank_2 (estimate)      shift       483.0   503.0   20.0    269.4   291.2   21.8
+u_bank_3 (estimate)      func, bist  474.7   494.7   20.0    269.0   290.8   21.8
+u_bank_3 (estimate)      shift       477.7   497.6   20.0    270.0   291.8   21.8
+spine, block ports       func, bist  499.3   510.0   10.7    276.6   286.2   9.6
+spine, block ports       shift       502.3   513.0   10.7    277.6   287.2   9.6
+spine, toward the banks  func, bist  497.8   509.1   11.3    272.7   285.3   12.6
+spine, toward the banks  shift       500.8   512.1   11.3    273.7   286.3   12.6
+every group (estimate)   func, bist  474.7   510.0   35.3    268.4   291.0   22.7
+every group (estimate)   shift       477.7   513.0   35.3    269.4   292.0   22.7
+=======================  ==========  ======  ======  ======  ======  ======  ======
+
+The mirrored pair (u_bank_2 and u_bank_3) sees the same tree as the other pair,
+within 0.3 ps. At SS the north banks (u_bank_0 and u_bank_2) arrive 5.3 ps after
+the south banks, and at FF within 1 ps of them. The spread over every group,
+35.3 ps at SS, bounds the nominal skew of any path across a bank boundary.
 
 The budgets of section 4 count from the mean arrival at the port registers, so
 the core's registers on these interfaces should see their clock edge when the
-block's port registers do, which is 519.8 ps at SS after the edge at the block's
-clk pin (run 08).
+block's port registers do, which is 502.0 ps at SS after the edge at the block's
+clk pin (run 13).
+
+5.3 SLVT Share
+--------------
+
+The SLVT share of the standard cells in the final netlists of run 13 is given
+below, counted by the same script with the Liberty areas. The bank is one
+instance, and the top holds the spine and four banks. Taps and fillers are not
+counted.
+
+=====  =======  =====  =====  =========  ========  =====
+Level  Cells    SLVT   Share  Area um2   SLVT um2  Share
+=====  =======  =====  =====  =========  ========  =====
+bank   27,810   544    2.0%   4,074.1    60.4      1.5%
+spine  24,950   195    0.8%   3,521.6    16.6      0.5%
+top    136,190  2,371  1.7%   19,818.0   258.0     1.3%
+=====  =======  =====  =====  =========  ========  =====
+
+Every level is far inside the specification's 25%.
 
 6 Reset
 =======
@@ -262,10 +319,11 @@ first transfer                         edge 260 after rst_n rises
 
 The fetch unit and branch resolution need only wait for the ready outputs. A
 reset of the clk domain is a reset of the whole block, and scan_clk carries no
-state that needs a reset. The ready edge was measured at 259 by the four-state
-reset check on the synthesized and routed netlists of both levels (make
-check-reset-x, layouts of run 08), and an access in the first cycle after reset
-is tested by the testbench (+test=reset).
+state that needs a reset. The four-state reset check (make check-reset-x) found
+no control output unknown after reset on the synthesized and final netlists of
+both levels, and measured the ready edge at 259 on both netlists of the top
+(run 13). An access in the first cycle after reset is tested by the testbench
+(+test=reset).
 
 7 Power
 =======
@@ -278,41 +336,42 @@ which are its feed points. The top's mesh runs on M9 and M8 and reaches M7
 straps over the whole block, which join the banks' M6 straps through vias. A
 bank is fed over its own M6 straps. The specification's limit of 3% static IR
 drop per rail is shared between the levels, because their drops add, and the
-drop of the core's own grid above M9 is outside both shares. The shares and the drops of run
-08 are given below. The drops rest on the given SRAM power and are estimates.
+drop of the core's own grid above M9 is outside both shares. The shares and the
+drops of run 13 are given below. The drops rest on the given SRAM power and are
+estimates.
 
 =====  =====  ========================  ========================
 Level  Share  VDD drop (estimate)       VSS drop (estimate)
 =====  =====  ========================  ========================
-top    2%     1.02% (7.14 mV)           0.58% (4.09 mV)
-bank   1%     0.43% (3.01 mV)           0.58% (4.07 mV)
+top    2%     1.02% (7.12 mV)           0.55% (3.85 mV)
+bank   1%     0.49% (3.45 mV)           0.47% (3.27 mV)
 =====  =====  ========================  ========================
 
-Added per rail, the two levels read 1.45% on VDD and 1.16% on VSS against 3%
-(run 08, estimate). Each sum adds the worst point of each level, so it bounds
+Added per rail, the two levels read 1.51% on VDD and 1.02% on VSS against 3%
+(run 13, estimate). Each sum adds the worst point of each level, so it bounds
 the combined drop from above.
 
 7.2 Power Figures
 -----------------
 
-The power of run 08 comes from the activity of the testbench's sustained workload
-(+test=workload, 4,701 ns of clk at 1,176 ps, two predictions per cycle and 0.861
-updates per cycle) at TT in func mode, without glitch power. The macro power
-rests on the given SRAM power and the SRAM models' typical-only views, so every
-figure below is an estimate.
+The power of run 13 comes from the activity of the testbench's sustained
+workload (+test=workload, 4,701 ns of clk at 1,176 ps, 1.999 predictions per
+cycle and 0.834 updates per cycle) at TT in func mode, without glitch power. The
+macro power rests on the given SRAM power and the SRAM models' typical-only
+views, so every figure below is an estimate.
 
 ==========================  ======================  ==========================
 Part                        Power (estimate)        Notes
 ==========================  ======================  ==========================
-one bank, total             48.3 mW                 run 08, bank
+one bank, total             48.2 mW                 run 13, bank
 one bank, macros            42.9 mW                 seven macros
 one bank, clock network     1.2 mW
-one bank, other logic       4.2 mW                  sequential and combinational
-spine                       9.4 mW                  run 08, top
-block, total                202.7 mW                spine and four banks
+one bank, other logic       4.0 mW                  sequential and combinational
+spine                       9.1 mW                  run 13, top
+block, total                201.8 mW                spine and four banks
 ==========================  ======================  ==========================
 
-The block used 952.9 nJ over the workload (run 08, estimate).
+The block used 948.5 nJ over the workload (run 13, estimate).
 
 8 Memory BIST and Status
 ========================
@@ -328,7 +387,7 @@ through the update channel. It needs no test pin, and test_mode and scan_en stay
 3. The sequencer waits for the lookups in flight, clears the fail flags and runs
    2,560 operations. The banks discard their queued commands and buffered writes.
 4. Both ready outputs rise when the run ends. The testbench measured 2,576
-   cycles from edge C to upd_ready (run 08), against the specification's limit of
+   cycles from edge C to upd_ready (run 13), against the specification's limit of
    3,500.
 5. Send a status request (upd_data[1:0] = 3) for page 0 (upd_data[3:2] = 0). The
    response appears at edge S+2 for a request accepted at edge S.
@@ -349,26 +408,27 @@ Every flop of the block is a scan flop on one of 100 chains, and no chain crosse
 a partition boundary. Each bank has 19 chains and the spine 24. On the block's
 ports, chain j of bank b is scan_in[19b+j] and scan_out[19b+j], and the spine's
 chains take bits 76 to 99. The chain lengths from the stitch reports of the
-layouts of run 08 are given below.
+layouts of run 13 are given below.
 
 ==============================  ========================  ======  ==============
 Chains                          Ports                     Flops   Flops in all
 ==============================  ========================  ======  ==============
-bank b, chains 0 and 10 to 18   19b and 19b+10 to 19b+18  168     1,680 per bank
-bank b, chains 1 to 9           19b+1 to 19b+9            167     1,503 per bank
+bank b, chain 0                 19b                       174     174 per bank
+bank b, chains 1 to 18          19b+1 to 19b+18           173     3,114 per bank
 spine                           76 to 94                  173     3,287
 spine                           95 to 99                  172     860
-block                           0 to 99                   n/a     16,879
+block                           0 to 99                   n/a     17,299
 ==============================  ========================  ======  ==============
 
-The longest chain holds 173 flops against the specification's limit of 200. Shift
+The longest chain holds 174 flops against the specification's limit of 200. Shift
 runs with test_mode = 1, scan_en = 1, clk held low and scan_clk at 100 MHz, so a
-full load takes 173 cycles (1.73 us). In test mode every macro's read data is
+full load takes 174 cycles (1.74 us). In test mode every macro's read data is
 replaced by its collar's compactor word, so the logic around the macros is
 controllable and observable by scan (Tobago-BPU specification, section 9.3).
-Shift through all 100 chains was simulated on the routed netlists (make
-check-scan, layouts of run 08), and the testbench's scan run (+test=scan) checks
-the block's function in test mode. No test patterns are delivered.
+Shift through all 100 chains of the block and the 19 of a bank was simulated on
+the final netlists (make check-scan, run 13), and the testbench's scan run
+(+test=scan) checks the block's function in test mode. No test patterns are
+delivered.
 
 10 Traffic Rules
 ================
@@ -396,63 +456,88 @@ and stays 0 for the whole of an aging sweep and of BIST.
 make handoff builds both levels from RTL to GDS and copies their views to
 build/handoff/. The views are listed below.
 
-==========================================  =====================================================
-File                                        Content
-==========================================  =====================================================
-top/tobago_bpu.gds                          layout of the block, with the bank's layout merged in
-top/tobago_bpu.lef                          abstract of the block, signal pins on M5 and M7
-top/tobago_bpu_final.v                      routed netlist of the top, banks as tobago_bank
-top/tobago_bpu_slow.spef, _fast.spef        parasitics of the top level
-top/tobago_bpu_func.sdc, _bist, _shift      constraints by mode, as read after the clock tree
-bank/tobago_bank.gds                        layout of the bank
-bank/tobago_bank.lef                        abstract of the bank, signal pins on M4 and M6
-bank/tobago_bank_final.v                    routed netlist of the bank
-bank/tobago_bank_slow.lib, _typical, _fast  timing models of the bank at SS, TT and FF
-bank/tobago_bank_slow.spef, _fast.spef      parasitics of the bank
-bank/tobago_bank_func.sdc, _bist, _shift    constraints of the bank by mode
-==========================================  =====================================================
+=============================================  =========================================================
+File                                           Content
+=============================================  =========================================================
+top/tobago_bpu.gds                             layout of the block, with the bank's layout merged in
+top/tobago_bpu.lef                             abstract of the block, signal pins on M5 and M7
+top/tobago_bpu_slow.lib, _typical, _fast       timing models of the block at SS, TT and FF, estimates
+top/tobago_bpu_final.v                         final netlist of the top, banks as tobago_bank
+top/tobago_bpu_slow.spef, _typical, _fast      parasitics of the top level, one file per corner
+top/tobago_bpu_func.sdc, _bist, _shift         constraints by mode, as read after the clock tree
+bank/tobago_bank.gds                           layout of the bank
+bank/tobago_bank.lef                           abstract of the bank, signal pins on M4 and M6
+bank/tobago_bank_slow.lib, _typical, _fast     timing models of the bank at SS, TT and FF, estimates
+bank/tobago_bank_final.v                       final netlist of the bank
+bank/tobago_bank_slow.spef, _typical, _fast    parasitics of the bank, one file per corner
+bank/tobago_bank_func.sdc, _bist, _shift       constraints of the bank by mode
+MANIFEST                                       commit, run and SHA-256 checksum of every view
+=============================================  =========================================================
 
-The netlists leave out taps and fillers. Both corners' parasitics come from the
-kit's single set of extraction rules. The bank's timing models are written with
-test_mode at 0, so they serve func and bist. Shift, at 10 ns, is timed through
-them too and checked flat by the project's script (run 07). The bank's timing
-models rest on the SRAMs' typical-only views, which the constraints derate by
-10%, so the bank's timing is an estimate. No timing model of the whole block is
-built, so the block is timed from its netlists, parasitics and the bank's
-models.
+The MANIFEST names the commit that the views were built from, marked when the
+checkout had local changes, and the run given in HANDOFF_RUN. Run 13 built the
+views from commit 4eede42. The netlists leave out taps and fillers.
+
+The SPEF files of the three corners hold the same extraction, because the
+platform has one set of extraction rules, so the corners differ in cell delay
+alone. Both levels' timing models are written with test_mode at 0, so they serve
+func and bist, and the block's model takes the bank's model of the same corner.
+Shift, at 10 ns, is timed through them too and checked flat by the project's
+script (run 13, section 12). Every timing model rests on the SRAMs' typical-only
+views, which the constraints derate by 10%, so the timing models of both levels
+are estimates.
 
 12 Known Weaknesses and Open Items
 ==================================
 
-The block is not signed off. Run 08 gave SIGNOFF FAIL at both levels (the bank
-passed 25 checks and the top 27), and the open items stand in signoff/pending.
-They are listed below.
+The block is not signed off. In run 13 the bank gave SIGNOFF OPEN with 27 checks
+passed (open: mutants, record), and the top gave SIGNOFF FAIL with 26 passed
+(failed: mutants, open: levels, goals, record). The open items of signoff/pending
+and the other known weaknesses are listed below.
 
-- The bank's mutant check caught 18 of 30 and 13 of 20 mutants, against 85% and
-  70% (run 09). The survivors sit in the write-back buffer's drain, bypass and
-  clean-row logic and in the scan compactor. The top's check passes with 26 of
-  30 and 20 of 20 (run 09).
-- The bank's gate-level runs all stopped on the spine's credit_bounded assertion
-  from a random start (run 08). The assertions are now armed only once a reset
-  has been seen, and the check has not run since.
-- The record check fails at both levels, because no runs/signoff.csv has been
-  written. The top's check of its hardened bank fails while the bank's own run
-  fails.
-- The write-back buffer drains each macro's lowest-numbered entry, where the
-  specification (section 7.1) says oldest first. Data cannot differ, because a
-  row has one buffered copy, but the order moves claims and timing.
-- A buffer-run case on macro 6 left bank 3 claiming two cycles where the
-  testbench expected none. The case was taken out of the run for macro 6, and its
-  cause is not confirmed.
-- A one-request loop with mispredictions inside it accepted 0.714 updates per
-  cycle on one seed (run 02), under the 0.75 of the sustained workload, because
-  each repair moves the tagged rows away from the macros' clean rows.
+- The sustained workload gave 1.999 predictions per cycle against the
+  specification's 2.0, with 0.834 updates per cycle (run 13). Its one-request
+  loop has one claim (bank 1, T5, edges 2238 to 2275). While the loop's history
+  is still settling, the lookups read eight different T5 rows in 37 consecutive
+  cycles, so the queue head's RMW read of row 71 waits past the 32-cycle claim
+  bound of the specification, section 7.4. The buffer is empty then, so the
+  drain order takes no part. Over workload seeds 1 to 60 of one local build, the
+  oldest-first drain gave no claim and the lowest-first drain three (run 14).
+- No runs/signoff.csv has been written, so the record check is open at both
+  levels. The top's check of its hardened bank fails while the bank's own run is
+  not PASS.
+- The mutant checks of run 13 used the testbench of commit 4eede42. The bank
+  caught 19 of 30 and 13 of 20 mutants, against 85% and 70%, and the top 25 of
+  30 and 20 of 20, so the top's check failed. The top's five survivors sit in
+  the write-back buffer of banks 2 and 3 (drain row, entry target, clear term of
+  a held read, age matrix, lookup match). The testbench of commit 3a890f9 adds
+  directed buffer, clean-row, loop and capture cases and caught 28 of 30 and 17
+  of 20 at the bank and 26 of 30 and 20 of 20 at the top (run 10). No whole run
+  has used it yet, and the capture check on the final netlists, which needs its
+  capture run, did not run in run 13.
+- Flat timing failed at FF in run 13, with -1.3 ps of hold slack in func and
+  bist and -2.6 ps in shift. The worst paths run from block inputs (scan_in[92],
+  req_addr_0[21]) to spine registers that the tree clocks late (297.6 ps). The
+  port delays count from the mean arrival of the port registers, which timed
+  flat with the banks' own registers is 246.6 ps, earlier than the top alone
+  gives, so the top's own sign-off passes the same path with +3.1 ps. The record
+  of run 13 raises the top's hold repair margin at global route from 20 to 30 ps
+  to cover both, and no run has measured it yet.
+- The write-back buffer now drains each macro's oldest entry first, as section
+  7.1 of the specification states (run 14, runs/14_drain_order.rst). The
+  buffer-run case on macro 6, which had been taken out as unexplained, failed
+  for the same cause and now passes.
+- A one-request loop with repairs inside it accepts 0.709 to 0.821 updates per
+  cycle over seeds 1 to 10, so some seeds fall under the 0.75 of the sustained
+  workload. The cause is explained in run 11 (runs/11_loop_repairs.rst): an
+  update that allocates needs two RMW reads, and a change of the loop's history
+  makes the lookups read the tagged macros for up to 96 cycles, during which
+  commands for those macros wait and upd_ready falls. No fix was tried.
 - An aging sweep holds upd_ready at 0 until its last row is sent. Each bank
   sends one RMW read a cycle and the sweep reads six macros at each of 256 rows,
   so it takes at least 1,536 cycles, and longer under lookup traffic. No run
   records its length.
 - The SRAM models have typical-only views, so every figure that rests on them
-  (bank timing, power, IR drop) is an estimate.
-- make handoff builds no timing model of the whole block and no scan test
-  patterns (sections 9 and 11).
-- Hold at FF has 5.2 ps of margin when both levels are timed flat (run 07).
+  (bank timing, the timing models of both levels, power, IR drop) is an
+  estimate.
+- make handoff builds no scan test patterns (section 9).

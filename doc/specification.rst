@@ -562,11 +562,32 @@ Each macro has a tobago_memory_collar. The bist_active register selects the SRAM
 address, write enable, write data and chip enable from the sequencer or from the
 bank's scheduler. The collar compares a BIST read's data with the replicated
 pattern in the cycle after the SRAM captures it and sets the sticky fail flag on a
-mismatch. bist_clear clears the flag. For scan, an 8-bit compactor register
-captures the XOR of slices of the SRAM input pins while test_mode is 1, and in
-test_mode the read data seen by the logic is the compactor word replicated. In
-that way the logic on both sides of the macro is controllable and observable by
-scan.
+mismatch. bist_clear clears the flag.
+
+For scan, an 8-bit compactor register observes the pins that the SRAM receives,
+after the select. They form one vector of W + 10 bits, {chip enable, write
+enable, address, write data}, with the write data in bits 0 to W-1, where W is
+the macro's width (64 for T1 to T6, 32 for T0). Bit i of the vector is XORed
+into compactor bit i mod 8. Because W is a multiple of 8, each pin feeds the
+compactor bit given below.
+
+==================  ===========  =============
+Pin                 Vector bit   Compactor bit
+==================  ===========  =============
+write data bit j    j            j mod 8
+address bit a       W + a        a
+write enable        W + 8        0
+chip enable         W + 9        1
+==================  ===========  =============
+
+The word is therefore the XOR of the write data's bytes and the address, with
+write enable added into bit 0 and chip enable into bit 1. The compactor loads
+it at every rising clock edge while test_mode is 1, holds it while test_mode is
+0, and has no reset. While test_mode is 1, bit j of the read data seen by the
+logic is compactor bit j mod 8, so the word is replicated W/8 times. In that way
+the logic on both sides of the macro is controllable and observable by scan. In
+the netlist the compactor's flops are scan flops like every other, so they shift
+while scan_en is 1 and load the word at a capture edge.
 
 9.4 Initialization Sweep
 ------------------------

@@ -95,3 +95,74 @@ Not measured:
 - A separate extraction for each corner. The slow and fast SPEF files of each
   level hold the same extraction and differ only in the last digit, so the
   corners differ in cell delay alone.
+
+On the layouts of run 13
+========================
+
+The tables below come from the build of run 13, which ran make signoff from a
+clean checkout of commit 4eede42 with the oldest-first drain order. `make
+report-clocks` read that build's final netlists of both levels and the SPEF
+files written for each corner, with the method and the register groups given
+above (308 registers per bank instance, 421 and 534 in the spine). The tables
+above, from the layouts of commit 654fce2, remain as the earlier figures.
+
+The arrival in functional and shift mode is given below. BIST mode again gives
+the functional figures, here to the last digit of both reports. The bank rows
+count the SRAMs' clock pins from their typical-only views, so they are
+estimates.
+
+================  ======  =======  =======  =======  =======  =======  =======
+Group             Corner  func     func     func     shift    shift    shift
+                          min ps   max ps   skew ps  min ps   max ps   skew ps
+================  ======  =======  =======  =======  =======  =======  =======
+u_bank_0          SS      480.2    500.2    20.0     483.2    503.2    20.0
+u_bank_1          SS      474.9    494.9    20.0     477.9    497.9    20.0
+u_bank_2          SS      480.0    500.0    20.0     483.0    503.0    20.0
+u_bank_3          SS      474.7    494.7    20.0     477.7    497.6    20.0
+spine             SS      499.3    510.0    10.7     502.3    513.0    10.7
+spine to banks    SS      497.8    509.1    11.3     500.8    512.1    11.3
+every group       SS      474.7    510.0    35.3     477.7    513.0    35.3
+u_bank_0          FF      268.5    290.4    21.8     269.5    291.4    21.8
+u_bank_1          FF      269.2    291.0    21.8     270.2    292.0    21.8
+u_bank_2          FF      268.4    290.2    21.8     269.4    291.2    21.8
+u_bank_3          FF      269.0    290.8    21.8     270.0    291.8    21.8
+spine             FF      276.6    286.2    9.6      277.6    287.2    9.6
+spine to banks    FF      272.7    285.3    12.6     273.7    286.3    12.6
+every group       FF      268.4    291.0    22.7     269.4    292.0    22.7
+================  ======  =======  =======  =======  =======  =======  =======
+
+The mirrored banks agree with their unmirrored neighbours within 0.3 ps. At SS
+the north pair (u_bank_0 and u_bank_2) arrives 5.3 ps after the south pair,
+where the earlier layouts had the four banks within 1.7 ps. A bank's port
+registers spread by 20.0 ps at SS and 21.8 ps at FF, against 33.6 ps and 13.4 ps
+before. The earliest bank port register now arrives 23.1 ps before the earliest
+spine register at SS, and the spread over every group fell from 41.1 ps to
+35.3 ps at SS and rose from 20.1 ps to 22.7 ps at FF.
+
+.. code-block:: text
+
+   mode   corner clock    group            registers    min ps    max ps   skew ps
+   func   slow   clk      u_bank_1               308     474.9     494.9      20.0
+   func   slow   clk      spine to banks         534     497.8     509.1      11.3
+   shift  fast   scan_clk every group           2187     269.4     292.0      22.7
+
+The SLVT share of the standard cells in the same final netlists is given below,
+from the last lines of the slow report. The bank is one instance, and the top
+holds the spine and four banks.
+
+=========  =======  =====  ======  =========  ========  ======
+Level      Cells    SLVT   Share   Area um2   SLVT um2  Share
+=========  =======  =====  ======  =========  ========  ======
+bank       27,810   544    2.0%    4,074.1    60.4      1.5%
+spine      24,950   195    0.8%    3,521.6    16.6      0.5%
+top        136,190  2,371  1.7%    19,818.0   258.0     1.3%
+=========  =======  =====  ======  =========  ========  ======
+
+The floorplan check of the same build gives 16.58% for the bank and 4.53% for
+the top, because it reads the detailed placement. At that stage the port
+buffers and the electrical repair have put in many SLVT buffers, and the repair
+stage that follows swaps most of them for RVT cells (the bank's cell report
+reads 16.6% after detailed placement and 1.9% after the repair). Every figure is
+inside the specification's 25%.
+
+None of the items listed above as not measured was measured on this build.
