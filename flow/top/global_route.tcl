@@ -31,12 +31,16 @@ global_route -congestion_report_file build/top/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scenes build/top/timing_global_route_before.rpt $modes
 
-# Hold is repaired to 20 ps, because detailed routing took 7 to 8 ps of hold
-# slack at the fast corner from what the global routes foretold.
+# Hold is repaired to 30 ps. Detailed routing takes 7 to 8 ps of hold slack at
+# the fast corner from what the global routes foretell, and timed flat with the
+# banks the port delays count from an earlier mean arrival, which takes about
+# 20 ps more from the input ports' hold paths (run 13: a repair to 20 ps left
+# +0.5 ps flat). The default limit of 4,580 buffers stopped the repair short of
+# its margin, so it is raised.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 30 -max_buffer_percent 60
 detailed_placement
 global_route -end_incremental -congestion_report_file build/top/congestion_repair.rpt
 check_placement
