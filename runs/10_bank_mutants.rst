@@ -237,3 +237,19 @@ The bank check still reports FAIL, only because its row in signoff/pending names
 failure that is gone. Every new check was seen to fail on at least one mutant except
 two guards: the count of capture predictions and the check that every timed command
 was seen. Gate-level runs of the new cases were not made here.
+
+With the oldest-first drain order
+=================================
+
+The figures above were taken on the RTL of commit b3157b9. The drain order
+changed at commit 04addab, which moved the draw in the write-back buffer. On
+that RTL the same bench (merged with the drain-order cases) caught 28 of 30 and
+17 of 20 at the bank, with survivors 20 and 25 (reset removed from flush,
+collar 5 enable stuck at 1) and 91, 96 and 105 (compactor load outside test
+mode), the same kinds as above. The top caught 25 of 30, because its draw now
+holds five mutants in the buffers of u_bank_2 and u_bank_3, which no case
+exercised. Repeating the reordered fill on banks 3 and 2 (commit 2e4d196) took
+the top to 26 of 30 and 20 of 20, with survivors 19 (a drain row bit in bank
+2), 25 (the clear term of a held read in bank 2), 27 (the age matrix's set value
+inverted in bank 3) and 30 (a lookup match in bank 3). All twelve runs then take
+about 13 s.
