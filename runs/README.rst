@@ -13,8 +13,9 @@ Each row is one run of a level, from the commit named, at the slow corner (SS
 parasitics and ideal clocks, routed figures extracted parasitics and the built
 tree, from the layout tool's own timing unless the stage says sign-off. Area is
 the standard-cell area without fill, taps and macros. A record of each run that
-decided something is in this folder, numbered as in the last column (records
-01, 02 and 09 are of the testbench and synthesis, and have no row here).
+decided something is in this folder, numbered as in the last column. Records
+01, 02, 09, 10, 11 and 14 are of the testbench, synthesis and RTL, and record 12
+of the clock figures, and they have no row here.
 
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
 Commit    Level    Stage reached         func WNS    bist WNS   TNS        hold WNS  Overflow  DRC    Area um2    Record
@@ -26,4 +27,7 @@ bb90ea5   top      detailed placement    +119.8 ps   +119.8 ps  0          0.0  
 654fce2   bank     routed, sign-off      +70.3 ps    +86.3 ps   0          +14.4     0         0      3,871.9     05, 08
 654fce2   top      routed, sign-off      +24.0 ps    +24.0 ps   0          +13.0     0         0      3,573.4     08
 654fce2   both     flat, own script      +21.6 ps    +21.6 ps   0          +5.2      n/a       n/a    n/a         07
+4eede42   bank     routed, sign-off      +74.1 ps    +100.9 ps  0          +13.1     0         0      4,074.1     13
+4eede42   top      routed, sign-off      +47.7 ps    +47.7 ps   0          +3.1      0         0      3,521.6     13
+4eede42   both     flat, own script      +51.8 ps    +51.8 ps   0          -1.3      n/a       n/a    n/a         13
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
