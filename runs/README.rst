@@ -30,4 +30,7 @@ bb90ea5   top      detailed placement    +119.8 ps   +119.8 ps  0          0.0  
 4eede42   bank     routed, sign-off      +74.1 ps    +100.9 ps  0          +13.1     0         0      4,074.1     13
 4eede42   top      routed, sign-off      +47.7 ps    +47.7 ps   0          +3.1      0         0      3,521.6     13
 4eede42   both     flat, own script      +51.8 ps    +51.8 ps   0          -1.3      n/a       n/a    n/a         13
+bfd3f15   bank     routed, sign-off      +74.1 ps    +100.9 ps  0          +13.1     0         0      4,074.1     15
+bfd3f15   top      routed, sign-off      +47.1 ps    +47.1 ps   0          +13.1     0         0      3,808.1     15
+bfd3f15   both     flat, own script      +51.8 ps    +51.8 ps   0          +4.3      n/a       n/a    n/a         15
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
