@@ -18,11 +18,14 @@ and every field seen at them are given in the Tobago-BPU interface document, and
 its behaviour in the Tobago-BPU specification.
 
 Figures in this document name the run that measured them, as numbered in the
-runs folder. Run 13 is the latest whole sign-off run at both levels, made by
-make signoff from a clean checkout of commit 4eede42, with the write-back buffer
-draining oldest first. Figures that rest on the SRAM models, which have
-typical-only views, or on the SRAM power that the requirements give (4 mW per
-256x64 macro, 2 mW per 256x32 macro) are marked as estimates.
+runs folder. Run 15 is the latest whole sign-off run at both levels, made by
+make signoff from a clean checkout of commit bfd3f15 with the figures recorded.
+Its bank layout is bit-identical to that of run 13 (commit 4eede42), and its top
+was rebuilt with the hold repair at global route raised to 30 ps, which put in
+7,333 hold buffers. Bank figures that did not change cite runs 13 and 15.
+Figures that rest on the SRAM models, which have typical-only views, or on the
+SRAM power that the requirements give (4 mW per 256x64 macro, 2 mW per 256x32
+macro) are marked as estimates.
 
 2 Outline and Placement
 =======================
@@ -73,7 +76,8 @@ Every signal pin lies within the spine's rows, from x = 90.504 to 118.368 um,
 because the banks block M1 to M6 and the block has no horizontal signal layer
 above them. Requests and predictions face the fetch unit on the north edge, and
 updates, status, clocks, reset and test ports face branch resolution on the south
-edge. The pin counts of the block's abstract of run 13 are given below.
+edge. The pin counts of the block's abstract of runs 13 and 15, which are the
+same, are given below.
 
 =====  ==============================================  =====  =====  =====
 Edge   Ports                                           M5     M7     Pins
@@ -101,7 +105,8 @@ budgets of section 4 leave the outside little time for wire.
 A bank has every signal pin on its port edge, which is the east edge as drawn
 (x = 89.38 um) and faces the spine in both orientations. The lookup and response
 ports take the north half of that edge, toward the fetch unit, and the rest take
-the south half. The pin counts of the bank's abstract of run 13 are given below.
+the south half. The pin counts of the bank's abstract of runs 13 and 15 are
+given below.
 
 ======  =======================================================  =====  =====  =====
 Half    Ports                                                    M4     M6     Pins
@@ -184,8 +189,53 @@ every port     both       shift        4.0 ns                     5.965 ns
 Inputs from the spine therefore arrive by 647 ps after the clock, and outputs
 leave the bank by 470 ps (40% of the period). At the top the spine's side of
 each boundary path is timed against the bank's timing model, and the project's
-flat timing script times both levels together. In run 13 it gave +51.8 ps of
-setup slack at SS and -1.3 ps of hold slack at FF (section 12).
+flat timing script times both levels together, with the final netlists and
+parasitics of both. In run 15 it found no negative slack at either corner. The
+worst path across each bank instance's boundary is given below, setup at SS and
+hold at FF. The bank's side of every path counts the SRAMs' clock pins from
+their typical-only views, so the figures are estimates.
+
+=========  ===================  ===================  ===================
+Instance   Setup at SS          Hold at FF           Hold at FF
+           func, bist           func, bist           shift
+=========  ===================  ===================  ===================
+u_bank_0   +210.7 ps            +85.1 ps             +61.2 ps
+u_bank_1   +177.4 ps            +71.9 ps             +24.9 ps
+u_bank_2   +149.1 ps            +88.7 ps             +49.9 ps
+u_bank_3   +173.4 ps            +84.3 ps             +25.4 ps
+=========  ===================  ===================  ===================
+
+Every setup path runs from the spine's bank steering register
+(u_hash.lookup_bank_block) to a lookup register of the bank. The functional
+hold paths of u_bank_0 and u_bank_2 run from the spine's lookup valid register
+into the bank, and those of u_bank_1 and u_bank_3 from a collar's BIST fail
+flag to the status register (u_config.status_data). In shift the worst hold
+paths run from scan_in into a bank's chains, and the setup slack of every
+boundary is above 5.3 ns.
+
+4.3 Timing Closure
+------------------
+
+The worst slack of each level's sign-off run and of the flat timing script is
+given below. BIST gives the functional figures, except for the bank's setup
+slack, which is +100.9 ps in BIST. The setup slack in shift is above 5.3 ns at
+every level.
+
+================================  ==========  ==========  ==========  ==========
+Timing                            Setup, SS   Hold, SS    Hold, FF    Hold, FF
+                                  func        func        func        shift
+================================  ==========  ==========  ==========  ==========
+bank, runs 13 and 15 (estimate)   +74.1 ps    +25.8 ps    +13.1 ps    +13.1 ps
+top, run 15                       +47.1 ps    +38.1 ps    +14.4 ps    +13.1 ps
+flat, run 15 (estimate)           +51.8 ps    +20.0 ps    +5.6 ps     +4.3 ps
+================================  ==========  ==========  ==========  ==========
+
+The bank's rows and the flat ones count the SRAMs' clock pins, and their worst
+setup paths end at an SRAM's write data pin (in u_bank_3 for the flat one), so
+they are estimates. The top's worst paths stay in the spine, with rst_n into the
+reset synchronizer for setup and scan_in[91] into u_select for hold. In run 13
+the top's worst hold slack was +3.1 ps, and the flat script's -1.3 ps in func
+and -2.6 ps in shift, at FF.
 
 5 Clocking
 ==========
@@ -218,27 +268,28 @@ constraints assume both.
 
 The top's tree is balanced so that the banks' registers, counted through each
 bank's own latency, arrive close to the spine's. The mean clock arrival at the
-port registers, as the sign-off command measured it at each level in run 13, is
-given below. It counts from the clock pin of the level.
+port registers, as the sign-off command measured it at each level, is given
+below. It counts from the clock pin of the level. The block's figures are those
+of run 15, and the bank's are those of runs 13 and 15, which agree.
 
 ==========================================  =========  =========  =========
-Figure (run 13)                             SS         TT         FF
+Figure                                      SS         TT         FF
 ==========================================  =========  =========  =========
-block, clk pin to port registers            502.0 ps   359.9 ps   279.1 ps
-block, scan_clk pin to port registers       504.3 ps   361.1 ps   279.7 ps
+block, clk pin to port registers            502.7 ps   360.3 ps   279.4 ps
+block, scan_clk pin to port registers       504.8 ps   361.3 ps   279.9 ps
 bank, clk pin to port registers (estimate)  262.3 ps   182.8 ps   138.8 ps
 ==========================================  =========  =========  =========
 
-The clock skew is 21.8 ps at the top and 36.1 ps in the bank. The largest
-distance of a port register's arrival from the mean is 9.8 ps at the top and
+The clock skew is 22.1 ps at the top and 36.1 ps in the bank. The largest
+distance of a port register's arrival from the mean is 9.3 ps at the top and
 13.8 ps in the bank at SS, and 22.7 ps in the bank at FF. The largest clock slew
-at a register is 37.9 ps at the top and 26.4 ps in the bank, at TT. All of these
-come from run 13. The bank's figures count the SRAMs' clock pins from their
-typical-only views and are estimates.
+at a register is 38.1 ps at the top and 26.4 ps in the bank, at TT. The bank's
+figures count the SRAMs' clock pins from their typical-only views and are
+estimates.
 
 Timed flat, with the final netlists and parasitics of both levels, the port
 registers of each bank instance and of the spine see the insertion delay and
-skew given below (make report-clocks, run 13). Arrival is the rising edge at
+skew given below (make report-clocks, run 15). Arrival is the rising edge at
 each register's clock pin, counted from the block's clk pin (scan_clk in shift),
 without the 5% derates. A bank instance's port registers are the 308 flops of
 the first register stage behind its inputs and the last before its outputs. The
@@ -252,36 +303,38 @@ estimates.
 Port registers           Modes       SS min  SS max  SS      FF min  FF max  FF
                                      ps      ps      skew    ps      ps      skew
 =======================  ==========  ======  ======  ======  ======  ======  ======
-u_bank_0 (estimate)      func, bist  480.2   500.2   20.0    268.5   290.4   21.8
-u_bank_0 (estimate)      shift       483.2   503.2   20.0    269.5   291.4   21.8
-u_bank_1 (estimate)      func, bist  474.9   494.9   20.0    269.2   291.0   21.8
-u_bank_1 (estimate)      shift       477.9   497.9   20.0    270.2   292.0   21.8
-u_bank_2 (estimate)      func, bist  480.0   500.0   20.0    268.4   290.2   21.8
-u_bank_2 (estimate)      shift       483.0   503.0   20.0    269.4   291.2   21.8
-u_bank_3 (estimate)      func, bist  474.7   494.7   20.0    269.0   290.8   21.8
-u_bank_3 (estimate)      shift       477.7   497.6   20.0    270.0   291.8   21.8
-spine, block ports       func, bist  499.3   510.0   10.7    276.6   286.2   9.6
-spine, block ports       shift       502.3   513.0   10.7    277.6   287.2   9.6
-spine, toward the banks  func, bist  497.8   509.1   11.3    272.7   285.3   12.6
-spine, toward the banks  shift       500.8   512.1   11.3    273.7   286.3   12.6
-every group (estimate)   func, bist  474.7   510.0   35.3    268.4   291.0   22.7
-every group (estimate)   shift       477.7   513.0   35.3    269.4   292.0   22.7
+u_bank_0 (estimate)      func, bist  479.9   499.9   20.0    268.7   290.5   21.8
+u_bank_0 (estimate)      shift       483.6   503.6   20.0    270.0   291.8   21.8
+u_bank_1 (estimate)      func, bist  474.5   494.5   20.0    269.2   291.1   21.8
+u_bank_1 (estimate)      shift       478.2   498.2   20.0    270.5   292.4   21.8
+u_bank_2 (estimate)      func, bist  479.7   499.7   20.0    268.5   290.4   21.8
+u_bank_2 (estimate)      shift       483.4   503.4   20.0    269.8   291.7   21.8
+u_bank_3 (estimate)      func, bist  474.3   494.2   20.0    269.0   290.9   21.8
+u_bank_3 (estimate)      shift       478.0   497.9   20.0    270.3   292.2   21.8
+spine, block ports       func, bist  498.2   508.9   10.7    276.1   286.0   9.9
+spine, block ports       shift       501.9   512.6   10.7    277.4   287.3   9.9
+spine, toward the banks  func, bist  496.7   508.4   11.6    272.2   285.0   12.8
+spine, toward the banks  shift       500.4   512.1   11.6    273.5   286.3   12.8
+every group (estimate)   func, bist  474.3   508.9   34.6    268.5   291.1   22.5
+every group (estimate)   shift       478.0   512.6   34.6    269.8   292.4   22.5
 =======================  ==========  ======  ======  ======  ======  ======  ======
 
 The mirrored pair (u_bank_2 and u_bank_3) sees the same tree as the other pair,
-within 0.3 ps. At SS the north banks (u_bank_0 and u_bank_2) arrive 5.3 ps after
-the south banks, and at FF within 1 ps of them. The spread over every group,
-35.3 ps at SS, bounds the nominal skew of any path across a bank boundary.
+within 0.3 ps. At SS the north banks (u_bank_0 and u_bank_2) arrive 5.4 to 5.5
+ps after the south banks, and at FF within 1 ps of them. The spread over every
+group, 34.6 ps at SS, bounds the nominal skew of any path across a bank
+boundary. The bank's own tree is unchanged since run 13, so the banks' rows
+moved with the top's tree alone, by at most 0.5 ps.
 
 The budgets of section 4 count from the mean arrival at the port registers, so
 the core's registers on these interfaces should see their clock edge when the
-block's port registers do, which is 502.0 ps at SS after the edge at the block's
-clk pin (run 13).
+block's port registers do, which is 502.7 ps at SS after the edge at the block's
+clk pin (run 15).
 
 5.3 SLVT Share
 --------------
 
-The SLVT share of the standard cells in the final netlists of run 13 is given
+The SLVT share of the standard cells in the final netlists of run 15 is given
 below, counted by the same script with the Liberty areas. The bank is one
 instance, and the top holds the spine and four banks. Taps and fillers are not
 counted.
@@ -290,11 +343,14 @@ counted.
 Level  Cells    SLVT   Share  Area um2   SLVT um2  Share
 =====  =======  =====  =====  =========  ========  =====
 bank   27,810   544    2.0%   4,074.1    60.4      1.5%
-spine  24,950   195    0.8%   3,521.6    16.6      0.5%
-top    136,190  2,371  1.7%   19,818.0   258.0     1.3%
+spine  27,703   195    0.7%   3,808.1    16.6      0.4%
+top    138,943  2,371  1.7%   20,104.5   258.0     1.3%
 =====  =======  =====  =====  =========  ========  =====
 
-Every level is far inside the specification's 25%.
+Every level is far inside the specification's 25%. The bank's row is that of
+run 13 as well. The spine holds 7,333 hold buffers against 4,580 in run 13,
+which accounts for its 2,753 more cells (286.5 um2), and its SLVT count did not
+change.
 
 6 Reset
 =======
@@ -322,8 +378,8 @@ reset of the clk domain is a reset of the whole block, and scan_clk carries no
 state that needs a reset. The four-state reset check (make check-reset-x) found
 no control output unknown after reset on the synthesized and final netlists of
 both levels, and measured the ready edge at 259 on both netlists of the top
-(run 13). An access in the first cycle after reset is tested by the testbench
-(+test=reset).
+(runs 13 and 15). An access in the first cycle after reset is tested by the
+testbench (+test=reset).
 
 7 Power
 =======
@@ -337,24 +393,26 @@ straps over the whole block, which join the banks' M6 straps through vias. A
 bank is fed over its own M6 straps. The specification's limit of 3% static IR
 drop per rail is shared between the levels, because their drops add, and the
 drop of the core's own grid above M9 is outside both shares. The shares and the
-drops of run 13 are given below. The drops rest on the given SRAM power and are
-estimates.
+drops are given below, for the top from run 15 and for the bank from runs 13
+and 15. The drops rest on the given SRAM power and are estimates.
 
 =====  =====  ========================  ========================
 Level  Share  VDD drop (estimate)       VSS drop (estimate)
 =====  =====  ========================  ========================
-top    2%     1.02% (7.12 mV)           0.55% (3.85 mV)
+top    2%     1.02% (7.12 mV)           0.59% (4.11 mV)
 bank   1%     0.49% (3.45 mV)           0.47% (3.27 mV)
 =====  =====  ========================  ========================
 
-Added per rail, the two levels read 1.51% on VDD and 1.02% on VSS against 3%
-(run 13, estimate). Each sum adds the worst point of each level, so it bounds
-the combined drop from above.
+Added per rail, the two levels read 1.510% on VDD and 1.055% on VSS against 3%
+(run 15, estimate). Each sum adds the worst point of each level, so it bounds
+the combined drop from above. The top's worst VDD point lies in u_bank_1 and
+did not move from run 13. Its worst VSS point, at the same clock buffer in the
+spine, rose from 3.85 mV in run 13.
 
 7.2 Power Figures
 -----------------
 
-The power of run 13 comes from the activity of the testbench's sustained
+The power of run 15 comes from the activity of the testbench's sustained
 workload (+test=workload, 4,701 ns of clk at 1,176 ps, 1.999 predictions per
 cycle and 0.834 updates per cycle) at TT in func mode, without glitch power. The
 macro power rests on the given SRAM power and the SRAM models' typical-only
@@ -363,15 +421,17 @@ views, so every figure below is an estimate.
 ==========================  ======================  ==========================
 Part                        Power (estimate)        Notes
 ==========================  ======================  ==========================
-one bank, total             48.2 mW                 run 13, bank
+one bank, total             48.2 mW                 runs 13 and 15, bank
 one bank, macros            42.9 mW                 seven macros
 one bank, clock network     1.2 mW
 one bank, other logic       4.0 mW                  sequential and combinational
-spine                       9.1 mW                  run 13, top
-block, total                201.8 mW                spine and four banks
+spine                       9.7 mW                  run 15, top
+block, total                202.3 mW                spine and four banks
 ==========================  ======================  ==========================
 
-The block used 948.5 nJ over the workload (run 13, estimate).
+The block used 950.9 nJ over the workload (run 15, estimate). In run 13 the
+spine took 9.1 mW and the block 201.8 mW. The 0.5 mW added since lies in the
+spine's combinational logic, which holds the hold buffers.
 
 8 Memory BIST and Status
 ========================
@@ -387,8 +447,8 @@ through the update channel. It needs no test pin, and test_mode and scan_en stay
 3. The sequencer waits for the lookups in flight, clears the fail flags and runs
    2,560 operations. The banks discard their queued commands and buffered writes.
 4. Both ready outputs rise when the run ends. The testbench measured 2,576
-   cycles from edge C to upd_ready (run 13), against the specification's limit of
-   3,500.
+   cycles from edge C to upd_ready (runs 13 and 15), against the specification's
+   limit of 3,500.
 5. Send a status request (upd_data[1:0] = 3) for page 0 (upd_data[3:2] = 0). The
    response appears at edge S+2 for a request accepted at edge S.
 6. Read the result from the response: bit 28 is set once a run has completed,
@@ -408,7 +468,7 @@ Every flop of the block is a scan flop on one of 100 chains, and no chain crosse
 a partition boundary. Each bank has 19 chains and the spine 24. On the block's
 ports, chain j of bank b is scan_in[19b+j] and scan_out[19b+j], and the spine's
 chains take bits 76 to 99. The chain lengths from the stitch reports of the
-layouts of run 13 are given below.
+layouts of runs 13 and 15, which are the same, are given below.
 
 ==============================  ========================  ======  ==============
 Chains                          Ports                     Flops   Flops in all
@@ -426,9 +486,11 @@ full load takes 174 cycles (1.74 us). In test mode every macro's read data is
 replaced by its collar's compactor word, so the logic around the macros is
 controllable and observable by scan (Tobago-BPU specification, section 9.3).
 Shift through all 100 chains of the block and the 19 of a bank was simulated on
-the final netlists (make check-scan, run 13), and the testbench's scan run
-(+test=scan) checks the block's function in test mode. No test patterns are
-delivered.
+the final netlists (make check-scan, run 15), and the testbench's scan run
+(+test=scan) checks the block's function in test mode. The testbench's capture
+run (+test=capture) checked 140 predictions through the compactors of all seven
+macros of every bank on the final netlists (make check-capture-gate, run 15). No
+test patterns are delivered.
 
 10 Traffic Rules
 ================
@@ -475,54 +537,68 @@ MANIFEST                                       commit, run and SHA-256 checksum 
 =============================================  =========================================================
 
 The MANIFEST names the commit that the views were built from, marked when the
-checkout had local changes, and the run given in HANDOFF_RUN. Run 13 built the
-views from commit 4eede42. The netlists leave out taps and fillers.
+checkout had local changes, and the run given in HANDOFF_RUN. Run 15 built the
+views from commit bfd3f15. Its bank views and the block's abstract have the same
+checksums as those of run 13. The block's layout, netlist, parasitics and timing
+models changed with the hold buffers, and its constraints only in the register
+that the port delays take as their reference pin. The netlists leave out taps
+and fillers.
 
 The SPEF files of the three corners hold the same extraction, because the
 platform has one set of extraction rules, so the corners differ in cell delay
-alone. Both levels' timing models are written with test_mode at 0, so they serve
-func and bist, and the block's model takes the bank's model of the same corner.
-Shift, at 10 ns, is timed through them too and checked flat by the project's
-script (run 13, section 12). Every timing model rests on the SRAMs' typical-only
-views, which the constraints derate by 10%, so the timing models of both levels
-are estimates.
+alone. In run 15 the top's fast SPEF differs from the other two only in the last
+digit and the node numbers of a few coupling capacitances. Both levels' timing
+models are written with test_mode at 0, so they serve func and bist, and the
+block's model takes the bank's model of the same corner. Shift, at 10 ns, is
+timed through them too and checked flat by the project's script (run 15,
+section 4.3). Every timing model rests on the SRAMs' typical-only views, which
+the constraints derate by 10%, so the timing models of both levels are
+estimates.
 
 12 Known Weaknesses and Open Items
 ==================================
 
-The block is not signed off. In run 13 the bank gave SIGNOFF OPEN with 27 checks
-passed (open: mutants, record), and the top gave SIGNOFF FAIL with 26 passed
-(failed: mutants, open: levels, goals, record). The open items of signoff/pending
-and the other known weaknesses are listed below.
+The block is not signed off, because the top's sign-off run is not PASS. The
+results of run 15 at each level are given below. The run was made with
+--record, so the sign-off command wrote 16 figures of the bank and 17 of the top
+to runs/signoff.csv and did not compare them, and later runs are compared with
+that file.
+
+=============  ============  ======  ==========================================
+Level          Verdict       Passed  Open or failed
+=============  ============  ======  ==========================================
+tobago_bank    SIGNOFF PASS  28      none
+tobago_bpu     SIGNOFF OPEN  28      goals (bench_predictions_per_cycle 1.999)
+own checks     pass          7       none
+=============  ============  ======  ==========================================
+
+The own checks are scan shift, the four-state reset check, flat timing at both
+corners, BIST through every partition, capture through every collar, and the
+floorplan and scan rules at both levels, all on the final netlists. The top's
+check of its hardened bank passed, because the bank's run gave PASS. Flat
+timing, which failed hold at FF in run 13, gave +5.6 ps of hold slack at FF in
+func and bist and +4.3 ps in shift, and +51.8 ps of setup slack at SS
+(section 4.3, estimates). Its worst hold path runs from scan_in[91] through a
+hold buffer to a spine register (u_select.stage[5][57]). The open items of
+signoff/pending and the other known weaknesses are listed below.
 
 - The sustained workload gave 1.999 predictions per cycle against the
-  specification's 2.0, with 0.834 updates per cycle (run 13). Its one-request
-  loop has one claim (bank 1, T5, edges 2238 to 2275). While the loop's history
-  is still settling, the lookups read eight different T5 rows in 37 consecutive
-  cycles, so the queue head's RMW read of row 71 waits past the 32-cycle claim
-  bound of the specification, section 7.4. The buffer is empty then, so the
-  drain order takes no part. Over workload seeds 1 to 60 of one local build, the
-  oldest-first drain gave no claim and the lowest-first drain three (run 14).
-- No runs/signoff.csv has been written, so the record check is open at both
-  levels. The top's check of its hardened bank fails while the bank's own run is
-  not PASS.
-- The mutant checks of run 13 used the testbench of commit 4eede42. The bank
-  caught 19 of 30 and 13 of 20 mutants, against 85% and 70%, and the top 25 of
-  30 and 20 of 20, so the top's check failed. The top's five survivors sit in
-  the write-back buffer of banks 2 and 3 (drain row, entry target, clear term of
-  a held read, age matrix, lookup match). The testbench of commit 3a890f9 adds
-  directed buffer, clean-row, loop and capture cases and caught 28 of 30 and 17
-  of 20 at the bank and 26 of 30 and 20 of 20 at the top (run 10). No whole run
-  has used it yet, and the capture check on the final netlists, which needs its
-  capture run, did not run in run 13.
-- Flat timing failed at FF in run 13, with -1.3 ps of hold slack in func and
-  bist and -2.6 ps in shift. The worst paths run from block inputs (scan_in[92],
-  req_addr_0[21]) to spine registers that the tree clocks late (297.6 ps). The
-  port delays count from the mean arrival of the port registers, which timed
-  flat with the banks' own registers is 246.6 ps, earlier than the top alone
-  gives, so the top's own sign-off passes the same path with +3.1 ps. The record
-  of run 13 raises the top's hold repair margin at global route from 20 to 30 ps
-  to cover both, and no run has measured it yet.
+  specification's 2.0, with 0.834 updates per cycle (runs 13 and 15). Its
+  one-request loop has one claim (bank 1, T5, edges 2238 to 2275). While the
+  loop's history is still settling, the lookups read eight different T5 rows in
+  37 consecutive cycles, so the queue head's RMW read of row 71 waits past the
+  32-cycle claim bound of the specification, section 7.4. The buffer is empty
+  then, so the drain order takes no part. Over workload seeds 1 to 60 of one
+  local build, the oldest-first drain gave no claim and the lowest-first drain
+  three (run 14).
+- The mutant checks of run 15 used the testbench of commit bfd3f15, with the
+  directed buffer, clean-row, loop and capture cases of commit 3a890f9. The bank
+  caught 28 of 30 and 17 of 20 mutants (93.3% and 85%, against 85% and 70%) and
+  the top 26 of 30 and 20 of 20 (86.7% and 100%), so both checks passed. The
+  top's four survivors sit in the write-back buffer of banks 2 and 3 (drain row,
+  clear term of a held read, age matrix, lookup match). The bank's five sit in
+  the reset term of the flush, a macro's memory enable and the test-mode
+  condition of the compactor's capture.
 - The write-back buffer now drains each macro's oldest entry first, as section
   7.1 of the specification states (run 14, runs/14_drain_order.rst). The
   buffer-run case on macro 6, which had been taken out as unexplained, failed
@@ -538,6 +614,6 @@ and the other known weaknesses are listed below.
   so it takes at least 1,536 cycles, and longer under lookup traffic. No run
   records its length.
 - The SRAM models have typical-only views, so every figure that rests on them
-  (bank timing, the timing models of both levels, power, IR drop) is an
-  estimate.
+  (bank timing, flat timing, the timing models of both levels, power, IR drop)
+  is an estimate.
 - make handoff builds no scan test patterns (section 9).

@@ -166,3 +166,73 @@ reads 16.6% after detailed placement and 1.9% after the repair). Every figure is
 inside the specification's 25%.
 
 None of the items listed above as not measured was measured on this build.
+
+On the layouts of run 15
+========================
+
+The tables below come from the build of run 15, which ran make signoff from a
+clean checkout of commit bfd3f15. `make report-clocks` read that build's final
+netlists of both levels and the SPEF files written for each corner, with the
+method and the register groups given above. The bank part is unchanged, because
+its layout and hand-off views are bit-identical to those of run 13. The top
+changed by its hold repair at global route, which now aims at 30 ps and put in
+7,333 hold buffers, against 4,580 in run 13.
+
+The arrival in functional and shift mode is given below. BIST mode again gives
+the functional figures to the last digit of both reports. The bank rows count
+the SRAMs' clock pins from their typical-only views, so they are estimates.
+
+================  ======  =======  =======  =======  =======  =======  =======
+Group             Corner  func     func     func     shift    shift    shift
+                          min ps   max ps   skew ps  min ps   max ps   skew ps
+================  ======  =======  =======  =======  =======  =======  =======
+u_bank_0          SS      479.9    499.9    20.0     483.6    503.6    20.0
+u_bank_1          SS      474.5    494.5    20.0     478.2    498.2    20.0
+u_bank_2          SS      479.7    499.7    20.0     483.4    503.4    20.0
+u_bank_3          SS      474.3    494.2    20.0     478.0    497.9    20.0
+spine             SS      498.2    508.9    10.7     501.9    512.6    10.7
+spine to banks    SS      496.7    508.4    11.6     500.4    512.1    11.6
+every group       SS      474.3    508.9    34.6     478.0    512.6    34.6
+u_bank_0          FF      268.7    290.5    21.8     270.0    291.8    21.8
+u_bank_1          FF      269.2    291.1    21.8     270.5    292.4    21.8
+u_bank_2          FF      268.5    290.4    21.8     269.8    291.7    21.8
+u_bank_3          FF      269.0    290.9    21.8     270.3    292.2    21.8
+spine             FF      276.1    286.0    9.9      277.4    287.3    9.9
+spine to banks    FF      272.2    285.0    12.8     273.5    286.3    12.8
+every group       FF      268.5    291.1    22.5     269.8    292.4    22.5
+================  ======  =======  =======  =======  =======  =======  =======
+
+The banks' own trees are those of run 13, so their rows moved only with the
+top's tree, by at most 0.5 ps, and each bank's spread is again 20.0 ps at SS and
+21.8 ps at FF. The mirrored banks still agree with their neighbours within 0.3
+ps, and the north pair arrives 5.4 to 5.5 ps after the south pair at SS. In func
+the spine's registers arrive up to 1.1 ps earlier at SS and 0.5 ps earlier at FF
+than in run 13. The earliest bank port register arrives 22.4 ps before the
+earliest spine register at SS, and the spread over every group fell from 35.3 ps
+to 34.6 ps at SS and from 22.7 ps to 22.5 ps at FF.
+
+.. code-block:: text
+
+   mode   corner clock    group            registers    min ps    max ps   skew ps
+   func   slow   clk      u_bank_1               308     474.5     494.5      20.0
+   func   slow   clk      spine to banks         534     496.7     508.4      11.6
+   shift  fast   scan_clk every group           2187     269.8     292.4      22.5
+
+The SLVT share of the standard cells in the same final netlists is given below,
+from the last lines of the slow report. The bank row is that of run 13. The
+spine holds 2,753 more cells (286.5 um2), which are the hold buffers beyond the
+4,580 of run 13, and no further SLVT cell.
+
+=========  =======  =====  ======  =========  ========  ======
+Level      Cells    SLVT   Share   Area um2   SLVT um2  Share
+=========  =======  =====  ======  =========  ========  ======
+bank       27,810   544    2.0%    4,074.1    60.4      1.5%
+spine      27,703   195    0.7%    3,808.1    16.6      0.4%
+top        138,943  2,371  1.7%    20,104.5   258.0     1.3%
+=========  =======  =====  ======  =========  ========  ======
+
+The floorplan check of the same build again gives 16.58% for the bank and
+4.53% for the top, because it reads the detailed placement, which comes before
+the hold repair. Every figure is inside the specification's 25%.
+
+None of the items listed above as not measured was measured on this build.
