@@ -90,7 +90,9 @@ Open:
   takes, and compactor loads outside test mode (run record 10); the SRAM models
   have typical views only, so every SRAM-based figure is an estimate; the
   floorplan check counts SLVT at detailed placement (16.6% in the bank), where
-  the final netlists hold 2.0%.
+  the final netlists hold 2.0%; the flat timing check reads the slow-corner
+  SPEF at both corners, which the platform's single set of extraction rules
+  makes equal to the fast one.
 
 ## Release 1.0
 
