@@ -89,6 +89,7 @@ CHECKPOINTS          64             repair checkpoints
 WRITEBACK_DEPTH      15 (8 to 24)   write-back buffer entries per bank
 COMMAND_QUEUE_DEPTH  4              update commands queued per bank
 CLAIM_WAIT           32             cycles before a waiting command claims a cycle
+HOLD_WAIT            8              cycles of waiting before the clean rows are held
 BANK_SCAN_CHAINS     19             scan chains per bank (section 11.2)
 SPINE_SCAN_CHAINS    24             scan chains of the spine (section 11.2)
 TOP_SCAN_CHAINS      100            scan ports of the top (4 x 19 + 24)
@@ -412,6 +413,17 @@ access, so a loop of one or two requests leaves its macros free after its first
 pass. A buffered copy of the row is taken in preference to a clean row. A clean
 row is dropped when a write to that row enters the buffer, and every clean row is
 dropped at reset and when bist_active rises.
+
+While the queue head has waited HOLD_WAIT (8) or more consecutive cycles
+without an RMW read, a lookup that misses both clean rows of a macro that the
+head still needs replaces the least recently used one and leaves it least
+recently used, so the other clean row is held while lookups miss. A short change
+in a loop's predicted outcomes moves through the folded history and repeats the
+same rows of a long-history table with a period of at most 8 lookups (the width
+of the index fold), which two
+clean rows in strict recency order miss every time. The held row hits once in
+each period, and the head's RMW read takes that free cycle well before the claim
+bound.
 
 7.2 Macro Priority
 ------------------
