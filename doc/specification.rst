@@ -417,13 +417,15 @@ dropped at reset and when bist_active rises.
 While the queue head has waited HOLD_WAIT (8) or more consecutive cycles
 without an RMW read, a lookup that misses both clean rows of a macro that the
 head still needs replaces the least recently used one and leaves it least
-recently used, so the other clean row is held while lookups miss. A short change
-in a loop's predicted outcomes moves through the folded history and repeats the
-same rows of a long-history table with a period of at most 8 lookups (the width
-of the index fold), which two
-clean rows in strict recency order miss every time. The held row hits once in
-each period, and the head's RMW read takes that free cycle well before the claim
-bound.
+recently used, so the other clean row is held while lookups miss. The eighth
+such miss in a row still becomes the most recently used, which gives up a held
+row that the lookups no longer read. A short change in a loop's predicted
+outcomes moves through the folded history and repeats the same rows of a
+long-history table with a period of at most 8 lookups (the width of the index
+fold), which two clean rows in strict recency order miss every time. The held
+row hits once in each period. A command of update U that enters the queue head
+at edge U+3 (section 7.3) under lookups with a period of p rows therefore reads
+at the latest in cycle U+2+HOLD_WAIT+p, well before the claim bound.
 
 7.2 Macro Priority
 ------------------
