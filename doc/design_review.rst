@@ -15,7 +15,7 @@ area and pin counts against the floorplan, budgets across the boundaries and
 corners, the clock and reset plan, and the design's own hazards. Every fault below
 was shown with its failing case and fixed in the plan, and the Tobago-BPU
 specification states the fixed behaviour. R9 and R10 come from a second reading of
-the fixed plan. In the last column a bench run is named by its plusarg (for
+the fixed plan, and R11 from the sustained workload on the RTL. In the last column a bench run is named by its plusarg (for
 example +test=loop) of the top-level testbench, a run record by its number in
 the runs folder, and the project's own checks by their make targets.
 
@@ -134,6 +134,20 @@ The faults and their coverage are listed below.
        ignores credits during BIST and reloads every count when it ends.
      - +test=config (BIST start with commands queued, then updates to every
        bank), +test=bist (BIST start in mid-traffic)
+   * - R11
+     - A short change in a loop's predictions moves through the folded history,
+       and the lookups of a long-history table cycle through up to eight rows.
+       Two clean rows in recency order miss every one, the macro serves a lookup
+       in every cycle, and a queue head that needs another row of it claims. One
+       claim held the workload at 1.999 predictions per cycle.
+     - high
+     - Once the queue head has waited 8 cycles, a lookup that misses a macro
+       that the head needs replaces the older clean row and leaves it older, so
+       the newer row is held and hits once a period. The eighth miss of a wait
+       still becomes newer. Claims remain the bound at a loop's start, while a
+       long history fills.
+     - +test=visibility (held-row rounds on T1, T5 and T6 with periods of eight
+       and three rows), +test=workload, run 16
 
 2 Items Found Sound
 ===================
