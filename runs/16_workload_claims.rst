@@ -102,11 +102,29 @@ starts, while the 192-bit history of T6 is still filling, and the T6 rows
 change in every cycle for the 31 cycles of its wait. A claim
 is then the specification's bound (section 7.4).
 
-A case in the visibility run holds the rule (fbe2467): on bank 1, for T1, T5
-and T6, lookups cycle through eight and then three rows while a command for
-another row waits, and requests from U+2+HOLD_WAIT+p on must see the update,
-with no claim. On scratch RTL without the hold it ended in claims and stale
-predictions, and with the hold starting one cycle late it missed the bound.
+Rounds in the visibility run hold the rule (fbe2467, extended at 7b6dade). On
+bank 1, for every macro from T0 to T6, the lookups cycle through eight or three
+rows while a command for another row waits, after lead-ins of 0 to 7 lookups
+that begin with a clean-row hit. Requests from U+2+HOLD_WAIT+p on must see the
+update, with no claim. A third round moves the lookups to new rows during the
+wait, so the held row must be given up at the eighth miss. The bank's mutant
+check at a12542c kept three survivors in the new logic, so the rounds were
+extended to all macros and lead-ins. Each of them, and each of four faults put
+on every macro in turn (no hold, promotion at the fourth miss, no promotion,
+and a count that does not restart), fails the visibility run in a scratch
+build.
 
-Not checked: the rule on T2 to T4 and T0 by a directed case (the workload and
-loop runs reach them), and workload seeds beyond 300.
+=====================================================  ==========  ==========
+Bank mutant check                                      All         Control
+=====================================================  ==========  ==========
+a12542c, rounds on T1, T5, T6 (three new survivors)    27 of 30    15 of 20
+7b6dade, rounds on T0 to T6                            28 of 30    17 of 20
+=====================================================  ==========  ==========
+
+The new survivors were the promotion at the fourth miss and the wait stuck at 0
+on T4, and the count's restart term on T5. The survivors left are those of run
+10 (a reset term in the flush, a macro enable stuck at 1, and compactor loads
+outside test mode).
+
+Not checked: workload seeds beyond 300, and an early read under the rule,
+which the bench cannot tell from a timely one.

@@ -14,8 +14,8 @@ parasitics and ideal clocks, routed figures extracted parasitics and the built
 tree, from the layout tool's own timing unless the stage says sign-off. Area is
 the standard-cell area without fill, taps and macros. A record of each run that
 decided something is in this folder, numbered as in the last column. Records
-01, 02, 09, 10, 11 and 14 are of the testbench, synthesis and RTL, and record 12
-of the clock figures, and they have no row here.
+01, 02, 09, 10, 11, 14 and 16 are of the testbench, synthesis and RTL, and
+record 12 of the clock figures, and they have no row here.
 
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
 Commit    Level    Stage reached         func WNS    bist WNS   TNS        hold WNS  Overflow  DRC    Area um2    Record
