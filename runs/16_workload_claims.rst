@@ -126,5 +126,37 @@ on T4, and the count's restart term on T5. The survivors left are those of run
 10 (a reset term in the flush, a macro enable stuck at 1, and compactor loads
 outside test mode).
 
+The top's mutant check at 7b6dade, which ran the rounds on bank 1 only, kept
+three survivors in the new logic: the wait stuck at 1 in bank 2 (90), the
+count's restart term stuck at 1 in bank 0, T1 (102), and bit 1 of the count's
+next value inverted in bank 1, T6 (110). Since e22e9f4 every macro of every
+bank gets a switched round, in which only the row promoted at the eighth miss
+comes back, so a promotion at any other miss or none leaves the head waiting,
+and an early round, in which the lookups move to a new pair of rows as the head
+arrives and a hold before the wait makes the head's read late. The visibility
+run grew from 7,507 to 8,536 cycles.
+
+=====================================================  ==========  ==========
+Top mutant check                                       All         Control
+=====================================================  ==========  ==========
+7b6dade, rounds on bank 1                              26 of 30    17 of 20
+e22e9f4, switched and early rounds on every bank       26 of 30    19 of 20
+=====================================================  ==========  ==========
+
+Mutant 110 cannot be told apart at the ports. Its inverted bit changes every
+next value of the count, which then runs 2, 1, 0, 3, 6, 5, 4, 7 and reaches 7
+at the eighth miss, as the true count does. A cycle without a lookup during a
+wait frees the macro, so the head issues and the count restarts. The same fault
+with a reset value of 2 alone fails the visibility run on all 28 macros in a
+scratch build, as do the wait stuck at 1 in each bank, the hold removed, and
+reset values of 1 and 4. The top's other four survivors are in the write-back
+buffer of banks 2 and 3: entry 8's drain row and lookup match (19, 31), which
+the buffer run fills on T1 and T6 only, the clear term of the read path's
+source (26), and an inverted age bit (28).
+
+A fault that makes a macro which the head does not need hold its rows
+(command_wanted stuck at 1 in the wait) is not seen, because every round starts
+with fresh clean rows and the fault only costs lookups.
+
 Not checked: workload seeds beyond 300, and an early read under the rule,
 which the bench cannot tell from a timely one.
