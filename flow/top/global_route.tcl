@@ -41,6 +41,16 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 30 -max_buffer_percent 60
+
+# The sign-off modes hold scan_en and test_mode constant, so the repairs above
+# see no slew on the scan enable tree, while the sign-off's electrical check
+# times every net. The flow's constraints leave both free, so a last electrical
+# repair in that mode reaches the tree, with the bank's margins for the detailed
+# routes. Run 17 left an INVx1 there driving seven inverters at 401 ps.
+read_sdc -mode flow constraints/tobago_bpu_flow.sdc
+define_scene flow_slow -mode flow -liberty $corner_libraries(slow)
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file build/top/congestion_repair.rpt
 check_placement
