@@ -33,4 +33,7 @@ bb90ea5   top      detailed placement    +119.8 ps   +119.8 ps  0          0.0  
 bfd3f15   bank     routed, sign-off      +74.1 ps    +100.9 ps  0          +13.1     0         0      4,074.1     15
 bfd3f15   top      routed, sign-off      +47.1 ps    +47.1 ps   0          +13.1     0         0      3,808.1     15
 bfd3f15   both     flat, own script      +51.8 ps    +51.8 ps   0          +4.3      n/a       n/a    n/a         15
+1497bc0   bank     routed, sign-off      +90.5 ps    +93.4 ps   0          +11.0     0         0      4,056.1     17
+1497bc0   top      routed, sign-off      +32.7 ps    +32.7 ps   0          +24.6     0         0      3,675.9     17
+1497bc0   both     flat, own script      +39.2 ps    +39.2 ps   0          +11.7     n/a       n/a    n/a         17
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
