@@ -146,8 +146,9 @@ The faults and their coverage are listed below.
        the newer row is held and hits once a period. The eighth miss of a wait
        still becomes newer. Claims remain the bound at a loop's start, while a
        long history fills.
-     - +test=visibility (held-row rounds on T1, T5 and T6 with periods of eight
-       and three rows), +test=workload, run 16
+     - +test=visibility (held-row rounds of eight and three rows on every
+       macro of bank 1, and rounds that switch to new rows during the wait or as
+       the head arrives on every macro of every bank), +test=workload, run 16
 
 2 Items Found Sound
 ===================

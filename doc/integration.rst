@@ -18,11 +18,12 @@ and every field seen at them are given in the Tobago-BPU interface document, and
 its behaviour in the Tobago-BPU specification.
 
 Figures in this document name the run that measured them, as numbered in the
-runs folder. Run 15 is the latest whole sign-off run at both levels, made by
-make signoff from a clean checkout of commit bfd3f15 with the figures recorded.
-Its bank layout is bit-identical to that of run 13 (commit 4eede42), and its top
-was rebuilt with the hold repair at global route raised to 30 ps, which put in
-7,333 hold buffers. Bank figures that did not change cite runs 13 and 15.
+runs folder. Run 19 is the latest whole sign-off run at both levels, made by
+make signoff from a clean checkout of commit ee796f9 with the figures recorded,
+and both levels are signed off. Its layouts are bit-identical to those of run
+18 (commit 96d4a5b), which differs only in the testbench, so figures taken on
+the build of run 18 (clock figures, SLVT share) hold for run 19. Both levels
+were laid out anew in run 17, after the held clean rows changed the bank's RTL.
 Figures that rest on the SRAM models, which have typical-only views, or on the
 SRAM power that the requirements give (4 mW per 256x64 macro, 2 mW per 256x32
 macro) are marked as estimates.
@@ -190,7 +191,7 @@ Inputs from the spine therefore arrive by 647 ps after the clock, and outputs
 leave the bank by 470 ps (40% of the period). At the top the spine's side of
 each boundary path is timed against the bank's timing model, and the project's
 flat timing script times both levels together, with the final netlists and
-parasitics of both. In run 15 it found no negative slack at either corner. The
+parasitics of both. In run 19 it found no negative slack at either corner. The
 worst path across each bank instance's boundary is given below, setup at SS and
 hold at FF. The bank's side of every path counts the SRAMs' clock pins from
 their typical-only views, so the figures are estimates.
@@ -199,43 +200,47 @@ their typical-only views, so the figures are estimates.
 Instance   Setup at SS          Hold at FF           Hold at FF
            func, bist           func, bist           shift
 =========  ===================  ===================  ===================
-u_bank_0   +210.7 ps            +85.1 ps             +61.2 ps
-u_bank_1   +177.4 ps            +71.9 ps             +24.9 ps
-u_bank_2   +149.1 ps            +88.7 ps             +49.9 ps
-u_bank_3   +173.4 ps            +84.3 ps             +25.4 ps
+u_bank_0   +188.2 ps            +90.8 ps             +64.9 ps
+u_bank_1   +211.2 ps            +92.9 ps             +39.2 ps
+u_bank_2   +180.1 ps            +86.1 ps             +66.6 ps
+u_bank_3   +195.2 ps            +82.7 ps             +34.9 ps
 =========  ===================  ===================  ===================
 
 Every setup path runs from the spine's bank steering register
 (u_hash.lookup_bank_block) to a lookup register of the bank. The functional
 hold paths of u_bank_0 and u_bank_2 run from the spine's lookup valid register
-into the bank, and those of u_bank_1 and u_bank_3 from a collar's BIST fail
-flag to the status register (u_config.status_data). In shift the worst hold
-paths run from scan_in into a bank's chains, and the setup slack of every
-boundary is above 5.3 ns.
+into the bank, that of u_bank_1 from a response register to the return
+crossbar (u_return_xbar.block_base), and that of u_bank_3 from the spine's
+update command register (u_update.command) into the bank. In shift the worst
+hold paths run from scan_in into a bank's chains, and the setup slack of every
+boundary is above 5.4 ns.
 
 4.3 Timing Closure
 ------------------
 
 The worst slack of each level's sign-off run and of the flat timing script is
 given below. BIST gives the functional figures, except for the bank's setup
-slack, which is +100.9 ps in BIST. The setup slack in shift is above 5.3 ns at
+slack, which is +93.4 ps in BIST. The setup slack in shift is above 5.4 ns at
 every level.
 
 ================================  ==========  ==========  ==========  ==========
 Timing                            Setup, SS   Hold, SS    Hold, FF    Hold, FF
                                   func        func        func        shift
 ================================  ==========  ==========  ==========  ==========
-bank, runs 13 and 15 (estimate)   +74.1 ps    +25.8 ps    +13.1 ps    +13.1 ps
-top, run 15                       +47.1 ps    +38.1 ps    +14.4 ps    +13.1 ps
-flat, run 15 (estimate)           +51.8 ps    +20.0 ps    +5.6 ps     +4.3 ps
+bank, run 19 (estimate)           +90.5 ps    +25.2 ps    +11.0 ps    +11.0 ps
+top, run 19                       +33.2 ps    +65.4 ps    +24.5 ps    +24.5 ps
+flat, run 19 (estimate)           +39.7 ps    +25.6 ps    +11.7 ps    +11.7 ps
 ================================  ==========  ==========  ==========  ==========
 
-The bank's rows and the flat ones count the SRAMs' clock pins, and their worst
-setup paths end at an SRAM's write data pin (in u_bank_3 for the flat one), so
-they are estimates. The top's worst paths stay in the spine, with rst_n into the
-reset synchronizer for setup and scan_in[91] into u_select for hold. In run 13
-the top's worst hold slack was +3.1 ps, and the flat script's -1.3 ps in func
-and -2.6 ps in shift, at FF.
+The bank's rows and the flat ones count the SRAMs' clock pins, so they are
+estimates. The bank's worst setup path ends at an SRAM's write data pin, and
+its worst hold path is a scan connection in the write-back buffer
+(u_buffer.older to u_buffer.g_entry[5].row_q), which is also the flat worst
+hold path, in u_bank_0. The worst setup path of the top and of the flat script
+runs from upd_data[51] to the update ready register (u_update.upd_ready), and
+the top's worst hold path is a scan connection inside u_select. In run 13 the
+top's worst hold slack was +3.1 ps, and the flat script's -1.3 ps in func and
+-2.6 ps in shift, at FF.
 
 5 Clocking
 ==========
@@ -269,29 +274,29 @@ constraints assume both.
 The top's tree is balanced so that the banks' registers, counted through each
 bank's own latency, arrive close to the spine's. The mean clock arrival at the
 port registers, as the sign-off command measured it at each level, is given
-below. It counts from the clock pin of the level. The block's figures are those
-of run 15, and the bank's are those of runs 13 and 15, which agree.
+below. It counts from the clock pin of the level, and the figures are those of
+run 19.
 
 ==========================================  =========  =========  =========
 Figure                                      SS         TT         FF
 ==========================================  =========  =========  =========
-block, clk pin to port registers            502.7 ps   360.3 ps   279.4 ps
-block, scan_clk pin to port registers       504.8 ps   361.3 ps   279.9 ps
-bank, clk pin to port registers (estimate)  262.3 ps   182.8 ps   138.8 ps
+block, clk pin to port registers            493.9 ps   342.1 ps   256.8 ps
+block, scan_clk pin to port registers       493.6 ps   341.5 ps   256.2 ps
+bank, clk pin to port registers (estimate)  281.3 ps   202.9 ps   158.0 ps
 ==========================================  =========  =========  =========
 
-The clock skew is 22.1 ps at the top and 36.1 ps in the bank. The largest
-distance of a port register's arrival from the mean is 9.3 ps at the top and
-13.8 ps in the bank at SS, and 22.7 ps in the bank at FF. The largest clock slew
-at a register is 38.1 ps at the top and 26.4 ps in the bank, at TT. The bank's
+The clock skew is 21.6 ps at the top and 28.0 ps in the bank. The largest
+distance of a port register's arrival from the mean is 11.5 ps at the top and
+12.1 ps in the bank at SS, and 4.1 ps and 9.4 ps at FF. The largest clock slew
+at a register is 40.5 ps at the top and 27.2 ps in the bank, at TT. The bank's
 figures count the SRAMs' clock pins from their typical-only views and are
 estimates.
 
 Timed flat, with the final netlists and parasitics of both levels, the port
 registers of each bank instance and of the spine see the insertion delay and
-skew given below (make report-clocks, run 15). Arrival is the rising edge at
-each register's clock pin, counted from the block's clk pin (scan_clk in shift),
-without the 5% derates. A bank instance's port registers are the 308 flops of
+skew given below (make report-clocks, on the build of run 18). Arrival is the
+rising edge at each register's clock pin, counted from the block's clk pin
+(scan_clk in shift), without the 5% derates. A bank instance's port registers are the 308 flops of
 the first register stage behind its inputs and the last before its outputs. The
 spine's are traced in the same way from the block's ports (421 flops) and from
 the bank pins on the spine's side (534 flops). BIST gives the functional
@@ -303,38 +308,38 @@ estimates.
 Port registers           Modes       SS min  SS max  SS      FF min  FF max  FF
                                      ps      ps      skew    ps      ps      skew
 =======================  ==========  ======  ======  ======  ======  ======  ======
-u_bank_0 (estimate)      func, bist  479.9   499.9   20.0    268.7   290.5   21.8
-u_bank_0 (estimate)      shift       483.6   503.6   20.0    270.0   291.8   21.8
-u_bank_1 (estimate)      func, bist  474.5   494.5   20.0    269.2   291.1   21.8
-u_bank_1 (estimate)      shift       478.2   498.2   20.0    270.5   292.4   21.8
-u_bank_2 (estimate)      func, bist  479.7   499.7   20.0    268.5   290.4   21.8
-u_bank_2 (estimate)      shift       483.4   503.4   20.0    269.8   291.7   21.8
-u_bank_3 (estimate)      func, bist  474.3   494.2   20.0    269.0   290.9   21.8
-u_bank_3 (estimate)      shift       478.0   497.9   20.0    270.3   292.2   21.8
-spine, block ports       func, bist  498.2   508.9   10.7    276.1   286.0   9.9
-spine, block ports       shift       501.9   512.6   10.7    277.4   287.3   9.9
-spine, toward the banks  func, bist  496.7   508.4   11.6    272.2   285.0   12.8
-spine, toward the banks  shift       500.4   512.1   11.6    273.5   286.3   12.8
-every group (estimate)   func, bist  474.3   508.9   34.6    268.5   291.1   22.5
-every group (estimate)   shift       478.0   512.6   34.6    269.8   292.4   22.5
+u_bank_0 (estimate)      func, bist  472.9   501.6   28.7    263.3   277.2   13.9
+u_bank_0 (estimate)      shift       474.0   502.6   28.7    263.3   277.2   13.9
+u_bank_1 (estimate)      func, bist  469.4   498.1   28.7    256.5   270.4   13.9
+u_bank_1 (estimate)      shift       470.5   499.2   28.7    256.5   270.4   13.9
+u_bank_2 (estimate)      func, bist  473.0   501.7   28.7    263.4   277.3   13.9
+u_bank_2 (estimate)      shift       474.1   502.8   28.7    263.5   277.3   13.9
+u_bank_3 (estimate)      func, bist  478.5   507.2   28.7    262.4   276.3   13.9
+u_bank_3 (estimate)      shift       479.6   508.3   28.7    262.5   276.4   13.9
+spine, block ports       func, bist  488.4   501.9   13.5    255.1   261.1   6.0
+spine, block ports       shift       489.4   502.9   13.5    255.1   261.1   6.0
+spine, toward the banks  func, bist  489.8   513.4   23.6    254.0   265.1   11.1
+spine, toward the banks  shift       490.8   514.4   23.6    254.0   265.1   11.1
+every group (estimate)   func, bist  469.4   513.4   43.9    254.0   277.3   23.3
+every group (estimate)   shift       470.5   514.4   43.9    254.0   277.3   23.3
 =======================  ==========  ======  ======  ======  ======  ======  ======
 
-The mirrored pair (u_bank_2 and u_bank_3) sees the same tree as the other pair,
-within 0.3 ps. At SS the north banks (u_bank_0 and u_bank_2) arrive 5.4 to 5.5
-ps after the south banks, and at FF within 1 ps of them. The spread over every
-group, 34.6 ps at SS, bounds the nominal skew of any path across a bank
-boundary. The bank's own tree is unchanged since run 13, so the banks' rows
-moved with the top's tree alone, by at most 0.5 ps.
+Every bank instance sees the same skew, 28.7 ps at SS and 13.9 ps at FF, from
+its own tree. Their mean arrivals differ by up to 9.1 ps at SS (u_bank_3 latest,
+u_bank_1 earliest) and 6.9 ps at FF. The spread over every group, 43.9 ps at
+SS, bounds the nominal skew of any path across a bank boundary. The bank's tree
+was rebuilt with the held clean rows (commit a12542c), and its skew rose from
+20.0 ps in run 15.
 
 The budgets of section 4 count from the mean arrival at the port registers, so
 the core's registers on these interfaces should see their clock edge when the
-block's port registers do, which is 502.7 ps at SS after the edge at the block's
-clk pin (run 15).
+block's port registers do, which is 493.9 ps at SS after the edge at the block's
+clk pin (run 19).
 
 5.3 SLVT Share
 --------------
 
-The SLVT share of the standard cells in the final netlists of run 15 is given
+The SLVT share of the standard cells in the final netlists of run 18 is given
 below, counted by the same script with the Liberty areas. The bank is one
 instance, and the top holds the spine and four banks. Taps and fillers are not
 counted.
@@ -342,15 +347,15 @@ counted.
 =====  =======  =====  =====  =========  ========  =====
 Level  Cells    SLVT   Share  Area um2   SLVT um2  Share
 =====  =======  =====  =====  =========  ========  =====
-bank   27,810   544    2.0%   4,074.1    60.4      1.5%
-spine  27,703   195    0.7%   3,808.1    16.6      0.4%
-top    138,943  2,371  1.7%   20,104.5   258.0     1.3%
+bank   27,979   783    2.8%   4,056.1    88.5      2.2%
+spine  26,262   54     0.2%   3,676.2    4.7       0.1%
+top    138,178  3,186  2.3%   19,900.6   358.9     1.8%
 =====  =======  =====  =====  =========  ========  =====
 
-Every level is far inside the specification's 25%. The bank's row is that of
-run 13 as well. The spine holds 7,333 hold buffers against 4,580 in run 13,
-which accounts for its 2,753 more cells (286.5 um2), and its SLVT count did not
-change.
+Every level is far inside the specification's 25%. The spine holds 7,095
+hold buffers. The floorplan check counts SLVT at detailed placement, before the
+clock tree and the repairs, where the share is higher (17.1% in the bank and
+5.2% in the spine in run 19).
 
 6 Reset
 =======
@@ -378,7 +383,7 @@ reset of the clk domain is a reset of the whole block, and scan_clk carries no
 state that needs a reset. The four-state reset check (make check-reset-x) found
 no control output unknown after reset on the synthesized and final netlists of
 both levels, and measured the ready edge at 259 on both netlists of the top
-(runs 13 and 15). An access in the first cycle after reset is tested by the
+(runs 13, 15 and 19). An access in the first cycle after reset is tested by the
 testbench (+test=reset).
 
 7 Power
@@ -393,45 +398,44 @@ straps over the whole block, which join the banks' M6 straps through vias. A
 bank is fed over its own M6 straps. The specification's limit of 3% static IR
 drop per rail is shared between the levels, because their drops add, and the
 drop of the core's own grid above M9 is outside both shares. The shares and the
-drops are given below, for the top from run 15 and for the bank from runs 13
-and 15. The drops rest on the given SRAM power and are estimates.
+drops of run 19 are given below. They rest on the given SRAM power and are
+estimates.
 
 =====  =====  ========================  ========================
 Level  Share  VDD drop (estimate)       VSS drop (estimate)
 =====  =====  ========================  ========================
-top    2%     1.02% (7.12 mV)           0.59% (4.11 mV)
-bank   1%     0.49% (3.45 mV)           0.47% (3.27 mV)
+top    2%     1.02% (7.15 mV)           0.60% (4.23 mV)
+bank   1%     0.38% (2.69 mV)           0.41% (2.85 mV)
 =====  =====  ========================  ========================
 
-Added per rail, the two levels read 1.510% on VDD and 1.055% on VSS against 3%
-(run 15, estimate). Each sum adds the worst point of each level, so it bounds
+Added per rail, the two levels read 1.406% on VDD and 1.012% on VSS against 3%
+(run 19, estimate). Each sum adds the worst point of each level, so it bounds
 the combined drop from above. The top's worst VDD point lies in u_bank_1 and
-did not move from run 13. Its worst VSS point, at the same clock buffer in the
-spine, rose from 3.85 mV in run 13.
+its worst VSS point at a clock buffer in the spine. The bank's worst points on
+both rails lie at the clock buffer clkbuf_leaf_0_clk.
 
 7.2 Power Figures
 -----------------
 
-The power of run 15 comes from the activity of the testbench's sustained
-workload (+test=workload, 4,701 ns of clk at 1,176 ps, 1.999 predictions per
-cycle and 0.834 updates per cycle) at TT in func mode, without glitch power. The
+The power of run 19 comes from the activity of the testbench's sustained
+workload (+test=workload, 4,701 ns of clk at 1,176 ps, 2.000 predictions per
+cycle and 0.833 updates per cycle) at TT in func mode, without glitch power. The
 macro power rests on the given SRAM power and the SRAM models' typical-only
 views, so every figure below is an estimate.
 
 ==========================  ======================  ==========================
 Part                        Power (estimate)        Notes
 ==========================  ======================  ==========================
-one bank, total             48.2 mW                 runs 13 and 15, bank
+one bank, total             48.4 mW                 bank run
 one bank, macros            42.9 mW                 seven macros
 one bank, clock network     1.2 mW
-one bank, other logic       4.0 mW                  sequential and combinational
-spine                       9.7 mW                  run 15, top
-block, total                202.3 mW                spine and four banks
+one bank, other logic       4.2 mW                  sequential and combinational
+spine                       9.1 mW                  top run, block less four banks
+block, total                202.5 mW                spine and four banks
 ==========================  ======================  ==========================
 
-The block used 950.9 nJ over the workload (run 15, estimate). In run 13 the
-spine took 9.1 mW and the block 201.8 mW. The 0.5 mW added since lies in the
-spine's combinational logic, which holds the hold buffers.
+The block used 952.1 nJ over the workload, and one bank 227.4 nJ (run 19,
+estimate). In run 15 the block took 202.3 mW.
 
 8 Memory BIST and Status
 ========================
@@ -447,8 +451,8 @@ through the update channel. It needs no test pin, and test_mode and scan_en stay
 3. The sequencer waits for the lookups in flight, clears the fail flags and runs
    2,560 operations. The banks discard their queued commands and buffered writes.
 4. Both ready outputs rise when the run ends. The testbench measured 2,576
-   cycles from edge C to upd_ready (runs 13 and 15), against the specification's
-   limit of 3,500.
+   cycles from edge C to upd_ready (runs 13, 15 and 19), against the
+   specification's limit of 3,500.
 5. Send a status request (upd_data[1:0] = 3) for page 0 (upd_data[3:2] = 0). The
    response appears at edge S+2 for a request accepted at edge S.
 6. Read the result from the response: bit 28 is set once a run has completed,
@@ -468,28 +472,28 @@ Every flop of the block is a scan flop on one of 100 chains, and no chain crosse
 a partition boundary. Each bank has 19 chains and the spine 24. On the block's
 ports, chain j of bank b is scan_in[19b+j] and scan_out[19b+j], and the spine's
 chains take bits 76 to 99. The chain lengths from the stitch reports of the
-layouts of runs 13 and 15, which are the same, are given below.
+layouts of run 19 are given below.
 
 ==============================  ========================  ======  ==============
 Chains                          Ports                     Flops   Flops in all
 ==============================  ========================  ======  ==============
-bank b, chain 0                 19b                       174     174 per bank
-bank b, chains 1 to 18          19b+1 to 19b+18           173     3,114 per bank
+bank b, chains 0, 10, 11        19b, 19b+10, 19b+11       175     525 per bank
+bank b, other chains            19b+1 to 19b+18           174     2,784 per bank
 spine                           76 to 94                  173     3,287
 spine                           95 to 99                  172     860
-block                           0 to 99                   n/a     17,299
+block                           0 to 99                   n/a     17,383
 ==============================  ========================  ======  ==============
 
-The longest chain holds 174 flops against the specification's limit of 200. Shift
+The longest chain holds 175 flops against the specification's limit of 200. Shift
 runs with test_mode = 1, scan_en = 1, clk held low and scan_clk at 100 MHz, so a
-full load takes 174 cycles (1.74 us). In test mode every macro's read data is
+full load takes 175 cycles (1.75 us). In test mode every macro's read data is
 replaced by its collar's compactor word, so the logic around the macros is
 controllable and observable by scan (Tobago-BPU specification, section 9.3).
 Shift through all 100 chains of the block and the 19 of a bank was simulated on
-the final netlists (make check-scan, run 15), and the testbench's scan run
+the final netlists (make check-scan, run 19), and the testbench's scan run
 (+test=scan) checks the block's function in test mode. The testbench's capture
 run (+test=capture) checked 140 predictions through the compactors of all seven
-macros of every bank on the final netlists (make check-capture-gate, run 15). No
+macros of every bank on the final netlists (make check-capture-gate, run 19). No
 test patterns are delivered.
 
 10 Traffic Rules
@@ -537,38 +541,35 @@ MANIFEST                                       commit, run and SHA-256 checksum 
 =============================================  =========================================================
 
 The MANIFEST names the commit that the views were built from, marked when the
-checkout had local changes, and the run given in HANDOFF_RUN. Run 15 built the
-views from commit bfd3f15. Its bank views and the block's abstract have the same
-checksums as those of run 13. The block's layout, netlist, parasitics and timing
-models changed with the hold buffers, and its constraints only in the register
-that the port delays take as their reference pin. The netlists leave out taps
-and fillers.
+checkout had local changes, and the run given in HANDOFF_RUN. Run 19 built the
+views from commit ee796f9, and every view has the same checksum as in run 18
+(commit 96d4a5b), except the block's merged GDS, which differs only in the
+dates of its structures. The netlists leave out taps and fillers.
 
 The SPEF files of the three corners hold the same extraction, because the
 platform has one set of extraction rules, so the corners differ in cell delay
-alone. In run 15 the top's fast SPEF differs from the other two only in the last
-digit and the node numbers of a few coupling capacitances. Both levels' timing
+alone. In run 19 the top's three SPEF files differ from each other only in the
+last digit of a few coupling capacitances. Both levels' timing
 models are written with test_mode at 0, so they serve func and bist, and the
 block's model takes the bank's model of the same corner. Shift, at 10 ns, is
-timed through them too and checked flat by the project's script (run 15,
+timed through them too and checked flat by the project's script (run 19,
 section 4.3). Every timing model rests on the SRAMs' typical-only views, which
 the constraints derate by 10%, so the timing models of both levels are
 estimates.
 
-12 Known Weaknesses and Open Items
-==================================
+12 Sign-Off Status and Known Weaknesses
+=======================================
 
-The block is not signed off, because the top's sign-off run is not PASS. The
-results of run 15 at each level are given below. The run was made with
---record, so the sign-off command wrote 16 figures of the bank and 17 of the top
-to runs/signoff.csv and did not compare them, and later runs are compared with
-that file.
+The block is signed off. The results of run 19, make signoff from a clean
+checkout of commit ee796f9, are given below at each level. The run was made
+with --record, so the sign-off command wrote 16 figures of the bank and 17 of
+the top to runs/signoff.csv, and later runs are compared with that file.
 
 =============  ============  ======  ==========================================
 Level          Verdict       Passed  Open or failed
 =============  ============  ======  ==========================================
 tobago_bank    SIGNOFF PASS  28      none
-tobago_bpu     SIGNOFF OPEN  28      goals (bench_predictions_per_cycle 1.999)
+tobago_bpu     SIGNOFF PASS  29      none
 own checks     pass          7       none
 =============  ============  ======  ==========================================
 
@@ -576,36 +577,30 @@ The own checks are scan shift, the four-state reset check, flat timing at both
 corners, BIST through every partition, capture through every collar, and the
 floorplan and scan rules at both levels, all on the final netlists. The top's
 check of its hardened bank passed, because the bank's run gave PASS. Flat
-timing, which failed hold at FF in run 13, gave +5.6 ps of hold slack at FF in
-func and bist and +4.3 ps in shift, and +51.8 ps of setup slack at SS
-(section 4.3, estimates). Its worst hold path runs from scan_in[91] through a
-hold buffer to a spine register (u_select.stage[5][57]). The open items of
-signoff/pending and the other known weaknesses are listed below.
+timing gave +11.7 ps of hold slack at FF in every mode and +39.7 ps of setup
+slack at SS (section 4.3, estimates). The sign-off's pending list holds no
+item. The known weaknesses are listed below.
 
-- The sustained workload gave 1.999 predictions per cycle against the
-  specification's 2.0, with 0.834 updates per cycle (runs 13 and 15). Its
-  one-request loop has one claim (bank 1, T5, edges 2238 to 2275). While the
-  loop's history is still settling, the lookups read eight different T5 rows in
-  37 consecutive cycles, so the queue head's RMW read of row 71 waits past the
-  32-cycle claim bound of the specification, section 7.4. The buffer is empty
-  then, so the drain order takes no part. Over workload seeds 1 to 60 of one
-  local build, the oldest-first drain gave no claim and the lowest-first drain
-  three (run 14).
-- The mutant checks of run 15 used the testbench of commit bfd3f15, with the
-  directed buffer, clean-row, loop and capture cases of commit 3a890f9. The bank
-  caught 28 of 30 and 17 of 20 mutants (93.3% and 85%, against 85% and 70%) and
-  the top 26 of 30 and 20 of 20 (86.7% and 100%), so both checks passed. The
-  top's four survivors sit in the write-back buffer of banks 2 and 3 (drain row,
-  clear term of a held read, age matrix, lookup match). The bank's five sit in
-  the reset term of the flush, a macro's memory enable and the test-mode
-  condition of the compactor's capture.
-- The write-back buffer now drains each macro's oldest entry first, as section
-  7.1 of the specification states (run 14, runs/14_drain_order.rst). The
-  buffer-run case on macro 6, which had been taken out as unexplained, failed
-  for the same cause and now passes.
-- A one-request loop with repairs inside it accepts 0.709 to 0.821 updates per
-  cycle over seeds 1 to 10, so some seeds fall under the 0.75 of the sustained
-  workload. The cause is explained in run 11 (runs/11_loop_repairs.rst): an
+- The mutant checks caught 28 of 30 and 17 of 20 mutants in the bank (93.3%
+  and 85%, against 85% and 70%) and 28 of 30 and 19 of 20 at the top (93.3%
+  and 95%). The bank's survivors are a reset term of the flush that the reset
+  sweep hides, a macro's memory enable stuck at 1, whose extra reads nothing
+  takes, and the test-mode condition of the compactor's capture. The top's are
+  the clear term of a lookup read from memory, which no port can see, because
+  a flush and a lookup never meet outside the first reset cycle, an inverted
+  age bit between two buffer entries, and a miss count whose inverted bit still
+  reaches 7 at the eighth miss (run records 16 and 19).
+- The testbench does not see a macro that holds its clean rows while the
+  queue head does not need it, which costs lookups but no result, nor a
+  drain-row bit stuck at the value that the buffer run's rows give that bit.
+- A claim at a loop's start remains possible while the history of T5 or T6
+  fills and their rows change in every cycle. One of 240 workload seeds from
+  61 to 300 gave one (run record 16). A claim is the specification's bound in
+  that case (section 7.4 of the specification).
+- A one-request loop with repairs inside it accepted 0.709 to 0.821 updates per
+  cycle over seeds 1 to 10 on the RTL of run 15, so some seeds fall under the
+  0.75 of the sustained workload. It was not measured again with the held clean
+  rows. The cause is explained in run 11 (runs/11_loop_repairs.rst): an
   update that allocates needs two RMW reads, and a change of the loop's history
   makes the lookups read the tagged macros for up to 96 cycles, during which
   commands for those macros wait and upd_ready falls. No fix was tried.

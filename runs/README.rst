@@ -36,4 +36,10 @@ bfd3f15   both     flat, own script      +51.8 ps    +51.8 ps   0          +4.3 
 1497bc0   bank     routed, sign-off      +90.5 ps    +93.4 ps   0          +11.0     0         0      4,056.1     17
 1497bc0   top      routed, sign-off      +32.7 ps    +32.7 ps   0          +24.6     0         0      3,675.9     17
 1497bc0   both     flat, own script      +39.2 ps    +39.2 ps   0          +11.7     n/a       n/a    n/a         17
+96d4a5b   bank     routed, sign-off      +90.5 ps    +93.4 ps   0          +11.0     0         0      4,056.1     19
+96d4a5b   top      routed, sign-off      +33.2 ps    +33.2 ps   0          +24.5     0         0      3,676.2     19
+96d4a5b   both     flat, own script      +39.7 ps    +39.7 ps   0          +11.7     n/a       n/a    n/a         19
+ee796f9   bank     routed, sign-off      +90.5 ps    +93.4 ps   0          +11.0     0         0      4,056.1     19
+ee796f9   top      routed, sign-off      +33.2 ps    +33.2 ps   0          +24.5     0         0      3,676.2     19
+ee796f9   both     flat, own script      +39.7 ps    +39.7 ps   0          +11.7     n/a       n/a    n/a         19
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======

@@ -13,95 +13,122 @@ each) and a spine at the top (`tobago_bpu`), with 28 SRAMs in all.
 
 ## Targets and results
 
-The table gives the specification's targets against the figures of run 15,
-`make signoff` from a clean checkout of commit bfd3f15 (record
-`runs/15_release.rst`). Figures that rest on the SRAM models (typical-only
+The table gives the specification's targets against the figures of run 19,
+`make signoff` from a clean checkout of commit ee796f9 (record
+`runs/19_release.rst`). Figures that rest on the SRAM models (typical-only
 views, and the SRAM power that the requirements give) are estimates.
 
-| Target | Limit | Measured (run 15) | Where measured |
+| Target | Limit | Measured (run 19) | Where measured |
 |---|---|---|---|
-| Predictions per cycle, sustained workload | at least 2.0 | 1.999 (open) | bench, workload run |
-| Updates accepted per cycle, same workload | at least 0.75 | 0.834 | bench, workload run |
+| Predictions per cycle, sustained workload | at least 2.0 | 2.000 | bench, workload run |
+| Updates accepted per cycle, same workload | at least 0.75 | 0.833 | bench, workload run |
 | Registered address to registered prediction | at most 6 cycles | 6 | bench, workload run |
-| BIST, March C- on all 28 macros | at most 3,500 cycles | 2,576 (RTL), 2,576 (final netlists) | bench, bist run; check-bist-gate |
-| Setup slack at SS 0.63 V 100 C, 5% OCV, every mode | at least 0 | bank +74.1 ps, top +47.1 ps, flat +51.8 ps | sign-off at both levels, flat script |
-| Hold slack at FF and SS | at least 0 | bank +13.1 ps, top +13.1 ps, flat +4.3 ps | sign-off at both levels, flat script |
+| BIST, March C- on all 28 macros | at most 3,500 cycles | 2,576 (RTL), 2,571 to 2,576 (final netlists) | bench, bist run; check-bist-gate |
+| Setup slack at SS 0.63 V 100 C, 5% OCV, every mode | at least 0 | bank +90.5 ps, top +33.2 ps, flat +39.7 ps | sign-off at both levels, flat script |
+| Hold slack at FF and SS | at least 0 | bank +11.0 ps, top +24.5 ps, flat +11.7 ps | sign-off at both levels, flat script |
 | Outline | 11,831 um2 bank, 56,960 um2 top | 89.424 x 132.300 um, 208.872 x 272.700 um | sign-off goals (die area) |
-| Starting utilization of the banks | 56% (floorplan check: plus or minus 2 points) | 57.3% | floorplan report of the bank |
+| Starting utilization of the banks | 56% (floorplan check: plus or minus 2 points) | 57.7% | floorplan report of the bank |
 | Plain channels between partitions | at most 10 um | 8.05 um | floorplan check |
-| SLVT share of cells (final netlists) | at most 25% | 2.0% bank, 0.7% spine | report-clocks |
-| Static IR drop (estimate) | 1% bank, 2% top | 0.49% bank, 1.02% top | sign-off at both levels |
-| Power in the workload (estimate) | none | 48.2 mW a bank, 202.3 mW the block | sign-off at both levels |
-| Scan chains | at most 200 flops, none across a partition | 19 of 173 to 174 per bank, 24 in the spine, 100 at the top | check-scan |
-| Synthesized cells (estimates 22,000 a bank, 14,000 spine) | ceiling 44,000 and 28,000 | 21,053 a bank, 15,184 spine | sign-off size check |
+| SLVT share of cells (final netlists) | at most 25% | 2.8% bank, 0.2% spine | report-clocks |
+| Static IR drop (estimate) | 1% bank, 2% top | 0.41% bank, 1.02% top | sign-off at both levels |
+| Power in the workload (estimate) | none | 48.4 mW a bank, 202.5 mW the block | sign-off at both levels |
+| Scan chains | at most 200 flops, none across a partition | 19 of 174 to 175 per bank, 24 in the spine, 100 at the top | check-scan |
+| Synthesized cells (estimates 22,000 a bank, 14,000 spine) | ceiling 44,000 and 28,000 | 21,440 a bank, 15,184 spine | sign-off size check |
 
 ## Status
 
-The bank is signed off and the top is not. Run 15 gave SIGNOFF PASS at
-`tobago_bank` (28 checks passed) and SIGNOFF OPEN at `tobago_bpu` (28 passed,
-the goals check open), and every own check passed: scan shift through all 19
-bank chains and 100 top chains at gate level, the four-state reset check of
-both levels' synthesized and final netlists, flat timing across both levels at
-SS and FF in func, bist and shift, BIST and the capture through every macro
-collar on the final netlists of all four banks and the spine, and the
-floorplan and scan rules.
+Both levels are signed off. Run 19, `make signoff` from a clean checkout of
+commit ee796f9, gave SIGNOFF PASS at tobago_bank and at tobago_bpu, and every
+own check passed. The pending list (`signoff/pending`) holds no item.
 
-The one open item is the sustained workload's 1.999 predictions per cycle
-against the specification's 2.0. The workload's one-request loop has one claim:
-while the loop's history settles, the lookups read eight different T5 rows in
-37 consecutive cycles, so a queue head's RMW read waits past the 32-cycle
-claim bound, which the specification allows. The same build over workload
-seeds 1 to 60 had no claim (run record 14). It stands in `signoff/pending`.
+Run 17, the first whole run with the held clean rows, signed off the bank, but
+the top failed its electrical check on eight pins of the scan enable tree (401
+ps against 320 ps at SS). The sign-off modes hold scan_en constant, so the
+layout repairs never saw that tree. A last electrical repair in the flow's own
+mode at global route (96d4a5b, run record 17) fixed it, and run 18 signed off
+both levels at that commit. Two bench changes raised the top's mutant
+figures: the held-row rounds on every bank (e22e9f4) from 17 to 19 of 20
+control mutants, and fills that put every macro in every buffer entry
+(ee796f9) from 26 to 28 of 30. Run 19 repeated the whole run after the
+second and rebuilt the layouts of run 18 exactly.
 
-The RTL was frozen at commit bef0e17. Two later RTL changes carry their
-reasons: the spine's credit and response assertions, armed once a reset has
-been seen (b3157b9), and the write-back buffer's oldest-first drain order
-(04addab), whose reason is the buffer run's macro-6 case and an unbounded
-lowest-first wait (run record 14).
+The workload's last claim, one in its one-request loop, held it at 1.999
+predictions per cycle in run 15. Its cause was a short change in the loop's
+predictions, which made the T5 lookups cycle through eight rows that the two
+clean rows missed every time. Three changes were tried (run record 16): a
+bimodal fill of the clean rows (rejected, it broke the rule that a row just
+read stays clean), a third kept row for T5 and T6 (rejected, 59.4% starting
+utilization), and holding the newer clean row while a queue head waits, which
+was kept (fbf3873, a12542c). Over workload seeds 61 to 300 the claims fell from
+twelve on ten seeds to one, which comes at a loop's start, while the 192-bit
+history of T6 fills and its rows change in every cycle. Clean rows cannot serve
+those lookups, so a claim there is the specification's bound (section 7.4).
+
+The RTL was frozen at commit bef0e17. Later RTL changes carry their reasons:
+the spine's credit and response assertions, armed once a reset has been seen
+(b3157b9), the write-back buffer's oldest-first drain order (04addab, run
+record 14), and the held clean rows (fbf3873 and a12542c, run record 16).
 
 ## Closed and open
 
-Closed (figures from run 15, commit bfd3f15):
-- Specification, interface, integration notes and the plan's review with ten
-  cases (`doc/`), each case naming the run that covers it; reference model and
-  self-checking testbench of twelve runs (about 13 s).
-- RTL of both levels at full size: 21,053 cells a bank and 15,184 in the
+Closed (figures from run 19, commit ee796f9):
+- Specification, interface, integration notes and the plan's review with
+  eleven cases (`doc/`), each case naming the run that covers it; reference
+  model and self-checking testbench of twelve runs.
+- RTL of both levels at full size: 21,440 cells a bank and 15,184 in the
   spine after synthesis, with the 28 SRAMs.
 - Both levels from RTL to GDS on fixed outlines (89.424 x 132.300 um and
   208.872 x 272.700 um), routed with no violation, with the hand-off views of
   both levels (`make handoff`, with a manifest naming the commit and the run).
-- Sign-off of the bank (SIGNOFF PASS), and every check at the top but the
-  workload goal: timing in every mode at SS and FF, DRC, LVS, IR drop, power,
-  equivalence, crossings, coverage, mutants, gate-level runs, the top's check
-  of its hardened bank, and the record (`runs/signoff.csv`).
+- Sign-off: SIGNOFF PASS at tobago_bank (28 checks passed) and at tobago_bpu
+  (29 passed) in run 19, `make signoff` from a clean checkout, with every own
+  check passed (scan shift through every chain, four-state reset, flat timing
+  in func, bist and shift at SS and FF, BIST and capture on the final
+  netlists, floorplan and scan rules). Mutants caught: bank 28 of 30 and 17 of
+  20, top 28 of 30 and 19 of 20.
 - The own checks listed above, each seen to fail on a planted bad input
-  (`make check-own-faults check-floorplan-faults`, run on earlier builds).
+  (`make check-own-faults check-floorplan-faults`, on the build of run 18).
 - Clock insertion and skew at the port registers of each bank instance and of
-  the spine, and the SLVT share (`make report-clocks`, run record 12).
+  the spine, and the SLVT share (`make report-clocks`, on the build of run 18,
+  whose layouts run 19 rebuilt exactly).
 
 Open:
-- `tobago_bpu:goals:bench_predictions_per_cycle`: 1.999 against 2.0 (above).
-- Known weaknesses: a one-request loop with repairs inside it accepts 0.709 to
-  0.821 updates per cycle over seeds 1 to 10 (mean 0.779), from two-macro
-  commands and lookups that hold a tagged macro while the loop's history
-  settles (run record 11); the bank sends one RMW read a cycle, so an aging
-  sweep under traffic is long; the bank's mutant survivors are a reset term
-  hidden by the reset sweep, an enable stuck at 1 whose extra reads nothing
-  takes, and compactor loads outside test mode (run record 10); the SRAM models
-  have typical views only, so every SRAM-based figure is an estimate; the
-  floorplan check counts SLVT at detailed placement (16.6% in the bank), where
-  the final netlists hold 2.0%; the flat timing check reads the slow-corner
-  SPEF at both corners, which the platform's single set of extraction rules
-  makes equal to the fast one.
+- No item is open in the sign-off's pending list.
+- Known weaknesses:
+  - A claim at a loop's start remains possible while the history of T5 or T6
+    fills (one of 240 workload seeds from 61 to 300, run record 16).
+  - A one-request loop with repairs inside it accepted 0.709 to 0.821 updates
+    per cycle over seeds 1 to 10 (mean 0.779) on the RTL of run 15, from
+    two-macro commands and lookups that hold a tagged macro while the loop's
+    history settles (run record 11). It was not measured again with the held
+    clean rows.
+  - The bank sends one RMW read a cycle, so an aging sweep under traffic is
+    long.
+  - The bank's mutant survivors are a reset term hidden by the reset sweep, an
+    enable stuck at 1 whose extra reads nothing takes, and compactor loads
+    outside test mode (run records 10 and 16). The top's are a clear term that
+    no port can see, an inverted age bit (most likely between two entries
+    allocated one after the other, whose drain order changes no value read),
+    and a miss count whose inverted bit still reaches 7 at the eighth miss (run
+    records 16 and 19).
+  - The testbench does not see a macro that holds its clean rows while the
+    queue head does not need it, nor a drain-row bit stuck at the value that
+    the buffer run's rows give it.
+  - The SRAM models have typical views only, so every SRAM-based figure is an
+    estimate.
+  - The floorplan check counts SLVT at detailed placement, where the final
+    netlists hold 2.8% in the bank.
+  - The flat timing check reads the slow-corner SPEF at both corners. The
+    platform's single set of extraction rules makes it differ from the fast
+    one only in the last digit of a few coupling capacitances.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit bfd3f15 with its records, built and checked by run 15
-(`runs/15_release.rst`). It hands off both levels' merged GDS, abstracts,
+Release 1.1 is commit ee796f9 with its records, built and checked by run 19
+(`runs/19_release.rst`). It hands off both levels' merged GDS, abstracts,
 Liberty at SS, TT and FF (estimates, over the SRAMs' typical-only views),
 final netlists, parasitics per corner and constraints per mode
-(`doc/integration.rst`, section 11). The release is not signed off at the top,
-because of the workload goal above; the bank is signed off.
+(`doc/integration.rst`, section 11). Both levels are signed off.
 
 ## Layout of the repository
 
