@@ -14,7 +14,7 @@ endif
         check-flat-timing check-flat-timing-slow check-flat-timing-fast \
         check-estimated-parasitics check-own-faults \
         check-bist-gate check-bist-gate-bench check-bist-gate-macros check-capture-gate \
-        report-clocks report-clocks-slow report-clocks-fast
+        report-clocks report-clocks-slow report-clocks-fast report-outline
 
 # -----------------------------------------------------------------------------
 # Netlists
@@ -258,6 +258,25 @@ report-clocks-slow report-clocks-fast: report-clocks-%:
 	  echo "$@: $${line:-FAIL the timer stopped with exit $$status, see $(CHECK_OUT)/clock_figures_$*.out}"; exit 1; \
 	fi
 	@echo "$@: $$(grep -m 1 '^clock figures: ' $(CHECK_OUT)/clock_figures_$*.out)"
+
+# -----------------------------------------------------------------------------
+# Outline measurement
+# -----------------------------------------------------------------------------
+# Global-route use per layer and along the spine's height with its map, pins
+# against free tracks at the two edges, row use of the spine and what lies in
+# the channels between the banks, from the top's database after its repair at
+# global route and the merged GDS (run record 20).
+OUTLINE_OUT         ?= $(CHECK_ROOT)/outline
+
+report-outline:
+	$(call require,build/top/global_route.odb build/top/tobago_bpu.gds $(BANK)/tobago_bank_slow.lib)
+	@mkdir -p $(OUTLINE_OUT)
+	@OUTLINE_DB=build/top/global_route.odb OUTLINE_DIR=$(OUTLINE_OUT) \
+	  timeout $(CHECK_TIMEOUT) $(PNR) -log $(OUTLINE_OUT)/dump.log scripts/outline_dump.tcl > $(OUTLINE_OUT)/dump.out 2>&1 || \
+	  { echo "$@: FAIL the global route stopped, see $(OUTLINE_OUT)/dump.out"; exit 1; }
+	@$(KLAYOUT_PYTHON) scripts/outline_usage.py $(OUTLINE_OUT) --gds build/top/tobago_bpu.gds > $(OUTLINE_OUT)/usage.out 2>&1 || \
+	  { echo "$@: FAIL $$(tail -1 $(OUTLINE_OUT)/usage.out)"; exit 1; }
+	@echo "$@: $(OUTLINE_OUT)/usage.rpt and usage.png"
 
 # -----------------------------------------------------------------------------
 # Planted faults
