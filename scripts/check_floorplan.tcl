@@ -388,7 +388,16 @@ foreach bterm [$block getBTerms] {
       fail pins "$name is on the north half of the east edge, not south"
     }
   } else {
-    set wanted_edge [expr {[regexp {^(req_|pred_)} $name] ? "north" : "south"}]
+    # Requests and predictions face north, updates, configuration and status
+    # south. Test ports face the half where their chain lies: the chains of
+    # the north banks (0 to 18 for u_bank_0, 38 to 56 for u_bank_2) and the
+    # upper twelve spine chains (88 to 99) north, the rest south
+    # (specification, section on the floorplan).
+    set north_port [regexp {^(req_|pred_)} $name]
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind index]} {
+      set north_port [expr {($index <= 18) || ($index >= 38 && $index <= 56) || ($index >= 88 && $index <= 99)}]
+    }
+    set wanted_edge [expr {$north_port ? "north" : "south"}]
     if {$edge ne $wanted_edge} {
       fail pins "$name is on the $edge edge, not $wanted_edge"
     } elseif {$x0 < $spine_x0 || $x1 > $spine_x1} {

@@ -30,6 +30,7 @@ else
   cases=(
     "macro_orientation|u_bank_2 is east north R0, not east north MY"
     "pin_outside_spine|pins: req_valid at x"
+    "scan_pin_wrong_edge|scan_in[0] is on the south edge, not north"
     "channel|to u_bank_0 is"
     "chain_across_partition|crosses a partition"
   )

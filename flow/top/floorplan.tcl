@@ -44,26 +44,35 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 # so the bank pins stay on the top's tracks. The spine edges lie on the site
 # grid, the die height is a whole number of rows, and the rows keep 1.08 um
 # clear of the banks' port edges for pin access.
+#
+# The outline is that of release 1.2 (specification, section on the
+# floorplan). The two banks of a column stand 0.756 um apart, the smallest
+# gap on the 0.192 um grid that costs no row over a gap of 0.564 um and keeps
+# 0.71 um between the banks' outermost shapes, which reach 0.023 um past their
+# outlines. The spine is 483 sites (26.082 um), the widest that keeps the die
+# within the specification's 54,400 um2. A bank that no longer fits the
+# outline stops the floorplan.
 set row_height  0.27
 set site_width  0.054
 set track_grid  0.192
-set spine_width 30.0
-set channel     8.0
+set spine_sites 483
 set bank_gap    1.08
+set die_rows    983
+set north_y     133.056
 
 set south_y     0.0
-set north_y     [snap_up [expr {$bank_height + $channel}] $track_grid]
 set channel     [expr {$north_y - $bank_height}]
 
 set spine_west  [snap_up $bank_width $site_width]
-set spine_east  [expr {$spine_west + [snap_up $spine_width $site_width]}]
+set spine_east  [expr {$spine_west + $spine_sites * $site_width}]
 set spine_width [expr {$spine_east - $spine_west}]
 
-# The outline is fixed at the one of RTL freeze (specification, section on the
-# floorplan). A bank that no longer fits it stops the floorplan.
-set die_width   208.872
-set die_height  272.700
-if {abs($spine_east + $bank_width - $die_width) > 1e-6 || $north_y + $bank_height > $die_height + 1e-6} {
+set die_width   [expr {$spine_east + $bank_width}]
+set die_height  [expr {$die_rows * $row_height}]
+if {abs($north_y / $track_grid - round($north_y / $track_grid)) > 1e-6} {
+  error "floorplan: north bank row $north_y um is off the $track_grid um grid"
+}
+if {$channel < 0.5 || $north_y + $bank_height > $die_height + 1e-6} {
   error "floorplan: banks of $bank_width x $bank_height um do not fit the outline $die_width x $die_height um"
 }
 

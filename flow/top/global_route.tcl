@@ -31,16 +31,19 @@ global_route -congestion_report_file build/top/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scenes build/top/timing_global_route_before.rpt $modes
 
-# Hold is repaired to 30 ps. Detailed routing takes 7 to 8 ps of hold slack at
-# the fast corner from what the global routes foretell, and timed flat with the
-# banks the port delays count from an earlier mean arrival, which takes about
-# 20 ps more from the input ports' hold paths (run 13: a repair to 20 ps left
-# +0.5 ps flat). The default limit of 4,580 buffers stopped the repair short of
-# its margin, so it is raised.
+# Hold is repaired to 36 ps. Detailed routing takes some of the hold slack
+# that the global routes foretell at the fast corner: 6 ps in release 1.1 and
+# 11 ps on the narrower spine of release 1.2, on the update inputs' paths into
+# their port registers at the south end (trial A of run 20: 30 ps at global
+# route, 19.1 ps routed, 20.0 ps at sign-off). Timed flat with the banks the
+# port delays count from an earlier mean arrival, which takes about 20 ps more
+# from the input ports' hold paths (run 13: a repair to 20 ps left +0.5 ps
+# flat). The default limit of 4,580 buffers stopped the repair short of its
+# margin, so it is raised.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 30 -max_buffer_percent 60
+repair_timing -hold -hold_margin 40 -max_buffer_percent 60
 
 # The sign-off modes hold scan_en and test_mode constant, so the repairs above
 # see no slew on the scan enable tree, while the sign-off's electrical check

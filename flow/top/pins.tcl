@@ -15,31 +15,51 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Spine span
 # -----------------------------------------------------------------------------
-# The spine is where the cell rows are.
-set spine_west {}
-set spine_east {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {$spine_west eq "" || [$box xMin] < $spine_west} {
-    set spine_west [$box xMin]
+# The spine lies between the two columns of banks. Pins keep 0.5 um from the
+# banks' edges, where the banks' blockages begin. Release 1.1 kept them to the
+# cell rows, 1.08 um in; at 26 um the rows' span gave the north edge 384 pin
+# places for 407 pins.
+set die        [$block getDieArea]
+set die_center [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set spine_west [$die xMin]
+set spine_east [$die xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
-  if {$spine_east eq "" || [$box xMax] > $spine_east} {
-    set spine_east [$box xMax]
+  set box [$inst getBBox]
+  if {([$box xMin] + [$box xMax]) / 2.0 < $die_center} {
+    set spine_west [expr {max($spine_west, [$box xMax])}]
+  } else {
+    set spine_east [expr {min($spine_east, [$box xMin])}]
   }
 }
-set die        [$block getDieArea]
+set pin_margin 0.5
 set die_width  [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
-set pin_west   [expr {$spine_west / double($dbu)}]
-set pin_east   [expr {$spine_east / double($dbu)}]
+set pin_west   [expr {$spine_west / double($dbu) + $pin_margin}]
+set pin_east   [expr {$spine_east / double($dbu) - $pin_margin}]
 
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
 # Every pin lies within the spine's span, because a bank blocks M1 to M6 and
 # the top has no horizontal signal layer over it. Requests and predictions
-# face the fetch unit on the north edge, the rest the south edge. Pins are
-# placed after the grid so that they keep clear of its straps.
+# face the fetch unit on the north edge; updates, configuration and status
+# the south edge. Test ports go to the edge of the half where their chain
+# lies (specification, section on the floorplan): the chains of the north
+# banks (scan_in and scan_out 0 to 18 for u_bank_0, 38 to 56 for u_bank_2)
+# and the upper twelve spine chains (88 to 99) on the north edge, the rest,
+# scan_en, scan_clk and test_mode on the south edge. Before release 1.2 all
+# test ports stood on the south edge, and 100 long scan nets ran up the spine
+# to the north half. Pins are placed after the grid so that they keep clear of
+# its straps.
+proc north_scan_port {name} {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind index]} {
+    return 0
+  }
+  return [expr {($index <= 18) || ($index >= 38 && $index <= 56) || ($index >= 88 && $index <= 99)}]
+}
 set north_pins {}
 set south_pins {}
 foreach bterm [$block getBTerms] {
@@ -47,7 +67,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
-  if {[string match req_* $name] || [string match pred_* $name]} {
+  if {[string match req_* $name] || [string match pred_* $name] || [north_scan_port $name]} {
     lappend north_pins $name
   } else {
     lappend south_pins $name

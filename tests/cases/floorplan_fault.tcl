@@ -127,6 +127,13 @@ switch $fault {
     set shift [expr {[$die xMin] + 2000 - $x0}]
     move_pin $bterm M5 [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]
   }
+  scan_pin_wrong_edge {
+    # scan_in[0] starts a chain of u_bank_0, north; it is moved to the south edge
+    set bterm [$block findBTerm {scan_in[0]}]
+    lassign [pin_rectangle $bterm] x0 y0 x1 y1
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    move_pin $bterm $layer [list $x0 [$die yMin] $x1 [expr {[$die yMin] + $y1 - $y0}]]
+  }
   halo_intrusion {
     set macro [find_macro *]
     set box   [$macro getBBox]
@@ -162,7 +169,9 @@ switch $fault {
     set status [$bank getPlacementStatus]
     set location [$bank getLocation]
     $bank setPlacementStatus PLACED
-    $bank setLocation [lindex $location 0] [expr {[lindex $location 1] - 5 * $dbu}]
+    # Twelve microns down opens the channel past the 10 um that the
+    # requirements allow
+    $bank setLocation [lindex $location 0] [expr {[lindex $location 1] - 12 * $dbu}]
     $bank setPlacementStatus $status
   }
   default {
