@@ -9,11 +9,13 @@
 # Coverage runs with the bench from RTL freeze on, and the mutant check too
 # (CI_MUTANTS=0 leaves it out of a local run). CI_BANK_VIEWS=1 times
 # the top's early run through the banks' views, which needs a view for every
-# corner. CI_TOP_LAYOUT=1 also places the top level and holds it to the
-# floorplan rules.
+# corner. CI_TOP_LAYOUT=1, the default since release 1.2 reduced the top's
+# outline, also lays out the bank, places the top level and holds it to the
+# floorplan rules (outline, gaps between banks, pins by edge and half, chains);
+# CI_TOP_LAYOUT=0 leaves it out of a local run.
 CI_MUTANTS         ?= 1
 CI_BANK_VIEWS      ?= 0
-CI_TOP_LAYOUT      ?= 0
+CI_TOP_LAYOUT      ?= 1
 CI_THREADS         ?= 12
 CI_OUT             ?= build/signoff_ci
 

@@ -18,12 +18,13 @@ and every field seen at them are given in the Tobago-BPU interface document, and
 its behaviour in the Tobago-BPU specification.
 
 Figures in this document name the run that measured them, as numbered in the
-runs folder. Run 19 is the latest whole sign-off run at both levels, made by
-make signoff from a clean checkout of commit ee796f9 with the figures recorded,
-and both levels are signed off. Its layouts are bit-identical to those of run
-18 (commit 96d4a5b), which differs only in the testbench, so figures taken on
-the build of run 18 (clock figures, SLVT share) hold for run 19. Both levels
-were laid out anew in run 17, after the held clean rows changed the bank's RTL.
+runs folder. Run 21 is the latest whole sign-off run at both levels, made by
+make signoff from a clean checkout of commit 6473282 (release 1.2) with the
+figures recorded, and both levels are signed off. Release 1.2 changed the top's
+outline, pins and repair margins only: the bank's hand-off views of run 21
+carry the checksums of release 1.1 (run 19, commit ee796f9), and the RTL and
+testbench are those of release 1.1. Figures of the bank from earlier runs
+therefore hold unchanged.
 Figures that rest on the SRAM models, which have typical-only views, or on the
 SRAM power that the requirements give (4 mW per 256x64 macro, 2 mW per 256x32
 macro) are marked as estimates.
@@ -36,15 +37,18 @@ macro) are marked as estimates.
 
 The block is a rectangle with a north-south spine between two columns of banks.
 Both outlines are fixed in the layout scripts (Tobago-BPU specification, section
-12). Their sizes are given below.
+12). Their sizes are given below. Release 1.2 reduced the block from 208.872 x
+272.700 um (56,960 um2) by closing the channel between the banks of a column
+from 8.052 to 0.756 um and narrowing the spine from 30.024 to 26.082 um (run
+records 20 and 21); the bank is unchanged.
 
 =========================  ======================  ============
 Item                       Size                    Area
 =========================  ======================  ============
-block (tobago_bpu)         208.872 x 272.700 um    56,960 um2
+block (tobago_bpu)         204.930 x 265.410 um    54,390 um2
 bank (tobago_bank)         89.424 x 132.300 um     11,831 um2
-spine                      30.024 um wide          n/a
-channel between two banks  8.052 um high           n/a
+spine                      26.082 um wide          n/a
+gap between two banks      0.756 um high           n/a
 =========================  ======================  ============
 
 2.2 Bank Placement
@@ -57,15 +61,17 @@ below, with the lower-left corner in block coordinates.
 ==========  ==========  ===========  ========================
 Instance    Position    Orientation  Lower-left corner (um)
 ==========  ==========  ===========  ========================
-u_bank_0    north-west  R0           (0.000, 140.352)
+u_bank_0    north-west  R0           (0.000, 133.056)
 u_bank_1    south-west  R0           (0.000, 0.000)
-u_bank_2    north-east  MY           (119.448, 140.352)
-u_bank_3    south-east  MY           (119.448, 0.000)
+u_bank_2    north-east  MY           (115.506, 133.056)
+u_bank_3    south-east  MY           (115.506, 0.000)
 ==========  ==========  ===========  ========================
 
-The spine spans x = 89.424 to 119.448 um. Standard cells sit in the spine only,
-in rows that keep 1.08 um clear of the banks. The channels between the banks are
-plain channels and hold no cells.
+The spine spans x = 89.424 to 115.506 um. Standard cells sit in the spine only,
+in rows that keep 1.08 um clear of the banks. The 0.756 um gaps between the banks
+of a column hold no cells, rows or signal wires; the block's M7 straps and its M8
+and M9 mesh pass over them, and the banks' own edge shapes reach 0.023 um into
+them from either side.
 
 3 Pins and Layers
 =================
@@ -73,28 +79,33 @@ plain channels and hold no cells.
 3.1 Block Pins
 --------------
 
-Every signal pin lies within the spine's rows, from x = 90.504 to 118.368 um,
-because the banks block M1 to M6 and the block has no horizontal signal layer
-above them. Requests and predictions face the fetch unit on the north edge, and
-updates, status, clocks, reset and test ports face branch resolution on the south
-edge. The pin counts of the block's abstract of runs 13 and 15, which are the
-same, are given below.
+Every signal pin lies within the spine, from x = 89.924 to 115.006 um (0.5 um
+from the banks), because the banks block M1 to M6 and the block has no
+horizontal signal layer above them. Requests and predictions face the fetch unit
+on the north edge, and updates, status, clocks and reset face branch resolution
+on the south edge. Each chain's scan_in and scan_out bits stand on the edge of
+the half where the chain lies (Tobago-BPU interface document, section 1.1):
+bits 0 to 18, 38 to 56 and 88 to 99 north, the rest south, with scan_en,
+scan_clk and test_mode south. In release 1.1 every test port stood on the south
+edge. The pin counts of the block's abstract of run 21 are given below.
 
 =====  ==============================================  =====  =====  =====
 Edge   Ports                                           M5     M7     Pins
 =====  ==============================================  =====  =====  =====
-north  req_valid, req_ready, req_addr_0, req_addr_1,   175    132    307
+north  req_valid, req_ready, req_addr_0, req_addr_1,   232    175    407
        pred_valid, pred_taken_*, pred_hit_*,
-       pred_meta_*
-south  upd_valid, upd_ready, upd_data, status_valid,   223    177    400
+       pred_meta_*, scan_in and scan_out of the
+       north chains
+south  upd_valid, upd_ready, upd_data, status_valid,   169    131    300
        status_data, clk, scan_clk, rst_n, test_mode,
-       scan_en, scan_in, scan_out
+       scan_en, scan_in and scan_out of the south
+       chains
 =====  ==============================================  =====  =====  =====
 
-The supply pins are the block's M9 straps (VDD 32 shapes, VSS 33 shapes), 1.6 um
+The supply pins are the block's M9 straps (VDD 32 shapes, VSS 32 shapes), 1.6 um
 wide in VDD and VSS pairs at a pitch of 6.4 um, over the full height of the block.
-The abstract also shows short VDD and VSS shapes on M8 and M6 at the east and
-west edges, where the top's straps end.
+The abstract also shows short VDD and VSS shapes on M8 at the east and west
+edges, where the top's straps end.
 
 The fetch unit's request and prediction registers should be placed close to the
 north edge and branch resolution close to the south edge, because the port
@@ -191,7 +202,7 @@ Inputs from the spine therefore arrive by 647 ps after the clock, and outputs
 leave the bank by 470 ps (40% of the period). At the top the spine's side of
 each boundary path is timed against the bank's timing model, and the project's
 flat timing script times both levels together, with the final netlists and
-parasitics of both. In run 19 it found no negative slack at either corner. The
+parasitics of both. In run 21 it found no negative slack at either corner. The
 worst path across each bank instance's boundary is given below, setup at SS and
 hold at FF. The bank's side of every path counts the SRAMs' clock pins from
 their typical-only views, so the figures are estimates.
@@ -200,20 +211,22 @@ their typical-only views, so the figures are estimates.
 Instance   Setup at SS          Hold at FF           Hold at FF
            func, bist           func, bist           shift
 =========  ===================  ===================  ===================
-u_bank_0   +188.2 ps            +90.8 ps             +64.9 ps
-u_bank_1   +211.2 ps            +92.9 ps             +39.2 ps
-u_bank_2   +180.1 ps            +86.1 ps             +66.6 ps
-u_bank_3   +195.2 ps            +82.7 ps             +34.9 ps
+u_bank_0   +155.5 ps            +96.8 ps             +58.2 ps
+u_bank_1   +94.8 ps             +63.4 ps             +40.1 ps
+u_bank_2   +222.8 ps            +96.5 ps             +58.8 ps
+u_bank_3   +111.6 ps            +75.4 ps             +37.6 ps
 =========  ===================  ===================  ===================
 
 Every setup path runs from the spine's bank steering register
 (u_hash.lookup_bank_block) to a lookup register of the bank. The functional
-hold paths of u_bank_0 and u_bank_2 run from the spine's lookup valid register
-into the bank, that of u_bank_1 from a response register to the return
-crossbar (u_return_xbar.block_base), and that of u_bank_3 from the spine's
-update command register (u_update.command) into the bank. In shift the worst
-hold paths run from scan_in into a bank's chains, and the setup slack of every
-boundary is above 5.4 ns.
+hold paths of u_bank_0 and u_bank_2 run from a bank's response counter to the
+return crossbar (u_return_xbar.block_counter), and those of u_bank_1 and
+u_bank_3 from a collar's BIST fail flag to the status register
+(u_config.status_data). In shift the worst hold paths run from scan_in into a
+bank's chains, and the setup slack of every boundary is above 5.4 ns. In run 19
+(release 1.1) the setup figures were +180.1 to +211.2 ps; the south banks' now
+read lower, since their lookup registers take the steering register's wire
+from a spine whose busiest band is at their northern end.
 
 4.3 Timing Closure
 ------------------
@@ -227,18 +240,22 @@ every level.
 Timing                            Setup, SS   Hold, SS    Hold, FF    Hold, FF
                                   func        func        func        shift
 ================================  ==========  ==========  ==========  ==========
-bank, run 19 (estimate)           +90.5 ps    +25.2 ps    +11.0 ps    +11.0 ps
-top, run 19                       +33.2 ps    +65.4 ps    +24.5 ps    +24.5 ps
-flat, run 19 (estimate)           +39.7 ps    +25.6 ps    +11.7 ps    +11.7 ps
+bank, run 21 (estimate)           +90.5 ps    +25.2 ps    +11.0 ps    +11.0 ps
+top, run 21                       +38.7 ps    +54.0 ps    +29.2 ps    +28.0 ps
+flat, run 21 (estimate)           +59.5 ps    +25.6 ps    +11.7 ps    +11.7 ps
 ================================  ==========  ==========  ==========  ==========
 
 The bank's rows and the flat ones count the SRAMs' clock pins, so they are
 estimates. The bank's worst setup path ends at an SRAM's write data pin, and
 its worst hold path is a scan connection in the write-back buffer
 (u_buffer.older to u_buffer.g_entry[5].row_q), which is also the flat worst
-hold path, in u_bank_0. The worst setup path of the top and of the flat script
-runs from upd_data[51] to the update ready register (u_update.upd_ready), and
-the top's worst hold path is a scan connection inside u_select. In run 13 the
+hold path, in u_bank_2. The worst setup path of the top and of the flat script
+is rst_n into the reset synchronizer, which set_max_delay bounds to one period
+(in run 19 it was upd_data[51] to the update ready register). The top's worst
+hold path at FF runs from upd_data[96] into its port register at the south end
+of the spine, whose clock arrives about 30 ps after the mean arrival that the
+port delays count from; the repair at global route holds such paths to 40 ps,
+and detailed routing takes up to 13 ps of it (run record 20). In run 13 the
 top's worst hold slack was +3.1 ps, and the flat script's -1.3 ps in func and
 -2.6 ps in shift, at FF.
 
@@ -275,26 +292,28 @@ The top's tree is balanced so that the banks' registers, counted through each
 bank's own latency, arrive close to the spine's. The mean clock arrival at the
 port registers, as the sign-off command measured it at each level, is given
 below. It counts from the clock pin of the level, and the figures are those of
-run 19.
+run 21 (release 1.1, run 19, in brackets).
 
-==========================================  =========  =========  =========
-Figure                                      SS         TT         FF
-==========================================  =========  =========  =========
-block, clk pin to port registers            493.9 ps   342.1 ps   256.8 ps
-block, scan_clk pin to port registers       493.6 ps   341.5 ps   256.2 ps
-bank, clk pin to port registers (estimate)  281.3 ps   202.9 ps   158.0 ps
-==========================================  =========  =========  =========
+==========================================  ===================  ===================  ===================
+Figure                                      SS                   TT                   FF
+==========================================  ===================  ===================  ===================
+block, clk pin to port registers            512.2 ps (493.9)     355.3 ps (342.1)     266.5 ps (256.8)
+block, scan_clk pin to port registers       512.0 ps (493.6)     354.7 ps (341.5)     265.9 ps (256.2)
+bank, clk pin to port registers (estimate)  281.3 ps             202.9 ps             158.0 ps
+==========================================  ===================  ===================  ===================
 
-The clock skew is 21.6 ps at the top and 28.0 ps in the bank. The largest
-distance of a port register's arrival from the mean is 11.5 ps at the top and
-12.1 ps in the bank at SS, and 4.1 ps and 9.4 ps at FF. The largest clock slew
-at a register is 40.5 ps at the top and 27.2 ps in the bank, at TT. The bank's
-figures count the SRAMs' clock pins from their typical-only views and are
-estimates.
+The largest distance of a port register's arrival from the mean is 14.5 ps at
+the top and 12.1 ps in the bank at SS, and 17.7 ps and 9.4 ps at FF, against
+the sign-off command's limit of 58.8 ps. The largest clock slew at a register is
+41.5 ps at the top and 27.2 ps in the bank, at TT. The bank's figures count the
+SRAMs' clock pins from their typical-only views and are estimates. The top's
+insertion delay grew by about 18 ps at SS over release 1.1: the spine's rows are
+fuller (section 2) and the tree has fewer, more heavily loaded leaves (251 tree
+buffers against 301, run record 20).
 
 Timed flat, with the final netlists and parasitics of both levels, the port
 registers of each bank instance and of the spine see the insertion delay and
-skew given below (make report-clocks, on the build of run 18). Arrival is the
+skew given below (make report-clocks, on the build of run 21). Arrival is the
 rising edge at each register's clock pin, counted from the block's clk pin
 (scan_clk in shift), without the 5% derates. A bank instance's port registers are the 308 flops of
 the first register stage behind its inputs and the last before its outputs. The
@@ -308,38 +327,39 @@ estimates.
 Port registers           Modes       SS min  SS max  SS      FF min  FF max  FF
                                      ps      ps      skew    ps      ps      skew
 =======================  ==========  ======  ======  ======  ======  ======  ======
-u_bank_0 (estimate)      func, bist  472.9   501.6   28.7    263.3   277.2   13.9
-u_bank_0 (estimate)      shift       474.0   502.6   28.7    263.3   277.2   13.9
-u_bank_1 (estimate)      func, bist  469.4   498.1   28.7    256.5   270.4   13.9
-u_bank_1 (estimate)      shift       470.5   499.2   28.7    256.5   270.4   13.9
-u_bank_2 (estimate)      func, bist  473.0   501.7   28.7    263.4   277.3   13.9
-u_bank_2 (estimate)      shift       474.1   502.8   28.7    263.5   277.3   13.9
-u_bank_3 (estimate)      func, bist  478.5   507.2   28.7    262.4   276.3   13.9
-u_bank_3 (estimate)      shift       479.6   508.3   28.7    262.5   276.4   13.9
-spine, block ports       func, bist  488.4   501.9   13.5    255.1   261.1   6.0
-spine, block ports       shift       489.4   502.9   13.5    255.1   261.1   6.0
-spine, toward the banks  func, bist  489.8   513.4   23.6    254.0   265.1   11.1
-spine, toward the banks  shift       490.8   514.4   23.6    254.0   265.1   11.1
-every group (estimate)   func, bist  469.4   513.4   43.9    254.0   277.3   23.3
-every group (estimate)   shift       470.5   514.4   43.9    254.0   277.3   23.3
+u_bank_0 (estimate)      func, bist  478.8   507.5   28.7    262.6   276.5   13.9
+u_bank_0 (estimate)      shift       478.7   507.4   28.7    262.1   276.0   13.9
+u_bank_1 (estimate)      func, bist  482.2   510.9   28.7    262.7   276.6   13.9
+u_bank_1 (estimate)      shift       482.0   510.7   28.7    262.2   276.1   13.9
+u_bank_2 (estimate)      func, bist  478.7   507.4   28.7    262.5   276.4   13.9
+u_bank_2 (estimate)      shift       478.6   507.3   28.7    262.0   275.9   13.9
+u_bank_3 (estimate)      func, bist  481.7   510.4   28.7    262.3   276.2   13.9
+u_bank_3 (estimate)      shift       481.6   510.3   28.7    261.8   275.7   13.9
+spine, block ports       func, bist  502.8   522.3   19.5    257.2   282.2   25.0
+spine, block ports       shift       502.7   522.2   19.5    256.7   281.6   25.0
+spine, toward the banks  func, bist  502.8   524.6   21.7    257.2   284.1   27.0
+spine, toward the banks  shift       502.7   524.4   21.7    256.7   283.6   27.0
+every group (estimate)   func, bist  478.7   524.6   45.8    257.2   284.1   27.0
+every group (estimate)   shift       478.6   524.4   45.8    256.7   283.6   27.0
 =======================  ==========  ======  ======  ======  ======  ======  ======
 
 Every bank instance sees the same skew, 28.7 ps at SS and 13.9 ps at FF, from
-its own tree. Their mean arrivals differ by up to 9.1 ps at SS (u_bank_3 latest,
-u_bank_1 earliest) and 6.9 ps at FF. The spread over every group, 43.9 ps at
-SS, bounds the nominal skew of any path across a bank boundary. The bank's tree
-was rebuilt with the held clean rows (commit a12542c), and its skew rose from
-20.0 ps in run 15.
+its own tree. Their mean arrivals differ by up to 3.5 ps at SS (u_bank_1 latest,
+u_bank_2 earliest) and 0.4 ps at FF. The spread over every group, 45.8 ps at
+SS, bounds the nominal skew of any path across a bank boundary. The spine's
+port registers spread over 25.0 ps at FF, against 6.0 ps in release 1.1: the
+update port registers at the south end are clocked late, which sets the top's
+worst hold path (section 4.3).
 
 The budgets of section 4 count from the mean arrival at the port registers, so
 the core's registers on these interfaces should see their clock edge when the
-block's port registers do, which is 493.9 ps at SS after the edge at the block's
-clk pin (run 19).
+block's port registers do, which is 512.2 ps at SS after the edge at the block's
+clk pin (run 21).
 
 5.3 SLVT Share
 --------------
 
-The SLVT share of the standard cells in the final netlists of run 18 is given
+The SLVT share of the standard cells in the final netlists of run 21 is given
 below, counted by the same script with the Liberty areas. The bank is one
 instance, and the top holds the spine and four banks. Taps and fillers are not
 counted.
@@ -348,14 +368,15 @@ counted.
 Level  Cells    SLVT   Share  Area um2   SLVT um2  Share
 =====  =======  =====  =====  =========  ========  =====
 bank   27,979   783    2.8%   4,056.1    88.5      2.2%
-spine  26,262   54     0.2%   3,676.2    4.7       0.1%
-top    138,178  3,186  2.3%   19,900.6   358.9     1.8%
+spine  27,919   43     0.2%   3,759.6    4.9       0.1%
+top    139,835  3,175  2.3%   19,983.9   359.1     1.8%
 =====  =======  =====  =====  =========  ========  =====
 
-Every level is far inside the specification's 25%. The spine holds 7,095
-hold buffers. The floorplan check counts SLVT at detailed placement, before the
-clock tree and the repairs, where the share is higher (17.1% in the bank and
-5.2% in the spine in run 19).
+Every level is far inside the specification's 25%. The spine's cells grew by
+1,657 over release 1.1 (26,262), most of them hold buffers from the repair to
+40 ps (section 4.3). The floorplan check counts SLVT at detailed placement,
+before the clock tree and the repairs, where the share is higher (17.1% in the
+bank and 5.5% in the spine in run 21).
 
 6 Reset
 =======
@@ -383,7 +404,7 @@ reset of the clk domain is a reset of the whole block, and scan_clk carries no
 state that needs a reset. The four-state reset check (make check-reset-x) found
 no control output unknown after reset on the synthesized and final netlists of
 both levels, and measured the ready edge at 259 on both netlists of the top
-(runs 13, 15 and 19). An access in the first cycle after reset is tested by the
+(runs 13, 15, 19 and 21). An access in the first cycle after reset is tested by the
 testbench (+test=reset).
 
 7 Power
@@ -398,26 +419,28 @@ straps over the whole block, which join the banks' M6 straps through vias. A
 bank is fed over its own M6 straps. The specification's limit of 3% static IR
 drop per rail is shared between the levels, because their drops add, and the
 drop of the core's own grid above M9 is outside both shares. The shares and the
-drops of run 19 are given below. They rest on the given SRAM power and are
-estimates.
+drops of run 21 are given below. They rest on the given SRAM power and are
+estimates. The narrower spine of release 1.2 carries fewer M5 and M6 straps, the
+smaller block has 32 M9 straps of each rail (32 and 33 before), and the top's
+worst drop went from 1.02% (run 19) to 1.03%, about half its share.
 
 =====  =====  ========================  ========================
 Level  Share  VDD drop (estimate)       VSS drop (estimate)
 =====  =====  ========================  ========================
-top    2%     1.02% (7.15 mV)           0.60% (4.23 mV)
+top    2%     1.01% (7.08 mV)           1.03% (7.22 mV)
 bank   1%     0.38% (2.69 mV)           0.41% (2.85 mV)
 =====  =====  ========================  ========================
 
-Added per rail, the two levels read 1.406% on VDD and 1.012% on VSS against 3%
-(run 19, estimate). Each sum adds the worst point of each level, so it bounds
-the combined drop from above. The top's worst VDD point lies in u_bank_1 and
-its worst VSS point at a clock buffer in the spine. The bank's worst points on
-both rails lie at the clock buffer clkbuf_leaf_0_clk.
+Added per rail, the two levels read 1.39% on VDD and 1.44% on VSS against 3%
+(run 21, estimate). Each sum adds the worst point of each level, so it bounds
+the combined drop from above. The top's worst VDD point lies in u_bank_0 at
+(83.5, 199.1) um and its worst VSS point in u_bank_3 at (121.4, 66.0) um. The
+bank's worst points on both rails lie at the clock buffer clkbuf_leaf_0_clk.
 
 7.2 Power Figures
 -----------------
 
-The power of run 19 comes from the activity of the testbench's sustained
+The power of run 21 comes from the activity of the testbench's sustained
 workload (+test=workload, 4,701 ns of clk at 1,176 ps, 2.000 predictions per
 cycle and 0.833 updates per cycle) at TT in func mode, without glitch power. The
 macro power rests on the given SRAM power and the SRAM models' typical-only
@@ -434,7 +457,7 @@ spine                       9.1 mW                  top run, block less four ban
 block, total                202.5 mW                spine and four banks
 ==========================  ======================  ==========================
 
-The block used 952.1 nJ over the workload, and one bank 227.4 nJ (run 19,
+The block used 952.1 nJ over the workload, and one bank 227.4 nJ (run 21,
 estimate). In run 15 the block took 202.3 mW.
 
 8 Memory BIST and Status
@@ -471,16 +494,19 @@ bank and then in the base-table macro of every bank, and checks page 0 each time
 Every flop of the block is a scan flop on one of 100 chains, and no chain crosses
 a partition boundary. Each bank has 19 chains and the spine 24. On the block's
 ports, chain j of bank b is scan_in[19b+j] and scan_out[19b+j], and the spine's
-chains take bits 76 to 99. The chain lengths from the stitch reports of the
-layouts of run 19 are given below.
+chains take bits 76 to 99. The ports of the chains of u_bank_0 and u_bank_2 and
+of the spine's chains 88 to 99 stand on the north edge, the rest on the south
+edge (section 3.1); the spine's chains with north ports hold the northern half
+of its flops. The chain lengths from the stitch reports of the layouts of run 21
+are given below.
 
 ==============================  ========================  ======  ==============
 Chains                          Ports                     Flops   Flops in all
 ==============================  ========================  ======  ==============
 bank b, chains 0, 10, 11        19b, 19b+10, 19b+11       175     525 per bank
 bank b, other chains            19b+1 to 19b+18           174     2,784 per bank
-spine                           76 to 94                  173     3,287
-spine                           95 to 99                  172     860
+spine                           76 to 92, 94, 95          173     3,287
+spine                           93, 96 to 99              172     860
 block                           0 to 99                   n/a     17,383
 ==============================  ========================  ======  ==============
 
@@ -490,10 +516,10 @@ full load takes 175 cycles (1.75 us). In test mode every macro's read data is
 replaced by its collar's compactor word, so the logic around the macros is
 controllable and observable by scan (Tobago-BPU specification, section 9.3).
 Shift through all 100 chains of the block and the 19 of a bank was simulated on
-the final netlists (make check-scan, run 19), and the testbench's scan run
+the final netlists (make check-scan, run 21), and the testbench's scan run
 (+test=scan) checks the block's function in test mode. The testbench's capture
 run (+test=capture) checked 140 predictions through the compactors of all seven
-macros of every bank on the final netlists (make check-capture-gate, run 19). No
+macros of every bank on the final netlists (make check-capture-gate, run 21). No
 test patterns are delivered.
 
 10 Traffic Rules
@@ -541,18 +567,20 @@ MANIFEST                                       commit, run and SHA-256 checksum 
 =============================================  =========================================================
 
 The MANIFEST names the commit that the views were built from, marked when the
-checkout had local changes, and the run given in HANDOFF_RUN. Run 19 built the
-views from commit ee796f9, and every view has the same checksum as in run 18
-(commit 96d4a5b), except the block's merged GDS, which differs only in the
-dates of its structures. The netlists leave out taps and fillers.
+checkout had local changes, and the run given in HANDOFF_RUN. Run 21 built the
+views from commit 6473282 (release 1.2). Every bank view of run 21 (GDS, LEF,
+Liberty and SPEF at three corners, netlist) has the checksum of release 1.1,
+as a build of commit 7130229 gave them (run record 21); the block's views are
+new. The netlists leave out taps and fillers.
 
 The SPEF files of the three corners hold the same extraction, because the
 platform has one set of extraction rules, so the corners differ in cell delay
-alone. In run 19 the top's three SPEF files differ from each other only in the
-last digit of a few coupling capacitances. Both levels' timing
+alone. In run 19 the top's three SPEF files differed from each other only in
+the last digit of a few coupling capacitances; run 21's were not compared.
+Both levels' timing
 models are written with test_mode at 0, so they serve func and bist, and the
 block's model takes the bank's model of the same corner. Shift, at 10 ns, is
-timed through them too and checked flat by the project's script (run 19,
+timed through them too and checked flat by the project's script (run 21,
 section 4.3). Every timing model rests on the SRAMs' typical-only views, which
 the constraints derate by 10%, so the timing models of both levels are
 estimates.
@@ -560,10 +588,11 @@ estimates.
 12 Sign-Off Status and Known Weaknesses
 =======================================
 
-The block is signed off. The results of run 19, make signoff from a clean
-checkout of commit ee796f9, are given below at each level. The run was made
-with --record, so the sign-off command wrote 16 figures of the bank and 17 of
-the top to runs/signoff.csv, and later runs are compared with that file.
+The block is signed off at release 1.2. The results of run 21, make signoff
+from a clean checkout of commit 6473282, are given below at each level. The run
+was made with --record, so the sign-off command wrote 16 figures of the bank and
+17 of the top to runs/signoff.csv, and later runs are compared with that file.
+The top's die area is 54,390 um2 against the specification's 54,400 um2.
 
 =============  ============  ======  ==========================================
 Level          Verdict       Passed  Open or failed
@@ -577,7 +606,7 @@ The own checks are scan shift, the four-state reset check, flat timing at both
 corners, BIST through every partition, capture through every collar, and the
 floorplan and scan rules at both levels, all on the final netlists. The top's
 check of its hardened bank passed, because the bank's run gave PASS. Flat
-timing gave +11.7 ps of hold slack at FF in every mode and +39.7 ps of setup
+timing gave +11.7 ps of hold slack at FF in every mode and +59.5 ps of setup
 slack at SS (section 4.3, estimates). The sign-off's pending list holds no
 item. The known weaknesses are listed below.
 
@@ -589,7 +618,7 @@ item. The known weaknesses are listed below.
   the clear term of a lookup read from memory, which no port can see, because
   a flush and a lookup never meet outside the first reset cycle, an inverted
   age bit between two buffer entries, and a miss count whose inverted bit still
-  reaches 7 at the eighth miss (run records 16 and 19).
+  reaches 7 at the eighth miss (run records 16, 19 and 21).
 - The testbench does not see a macro that holds its clean rows while the
   queue head does not need it, which costs lookups but no result, nor a
   drain-row bit stuck at the value that the buffer run's rows give that bit.
@@ -597,10 +626,14 @@ item. The known weaknesses are listed below.
   fills and their rows change in every cycle. One of 240 workload seeds from
   61 to 300 gave one (run record 16). A claim is the specification's bound in
   that case (section 7.4 of the specification).
-- A one-request loop with repairs inside it accepted 0.709 to 0.821 updates per
-  cycle over seeds 1 to 10 on the RTL of run 15, so some seeds fall under the
-  0.75 of the sustained workload. It was not measured again with the held clean
-  rows. The cause is explained in run 11 (runs/11_loop_repairs.rst): an
+- A one-request loop with repairs inside it accepted 0.711 to 0.804 updates per
+  cycle over seeds 1 to 10 (mean 0.770) with the held clean rows (run record
+  21), against 0.709 to 0.821 on the RTL of run 15, so some seeds fall under
+  the 0.75 of the sustained workload. The locked testbench cannot select this
+  case: its loop run turns repairs off, and no plusarg turns them on, so it was
+  measured with a scratch copy that leaves them on, as in run 11. The locked
+  testbench's own loop run, without repairs, gave 0.816 to 0.830 (mean 0.825)
+  on the same seeds. The cause is explained in run record 11: an
   update that allocates needs two RMW reads, and a change of the loop's history
   makes the lookups read the tagged macros for up to 96 cycles, during which
   commands for those macros wait and upd_ready falls. No fix was tried.

@@ -25,8 +25,8 @@ scan_clk           in    1                    south  scan shift clock, 100 MHz, 
 rst_n              in    1                    south  asynchronous reset, active low
 test_mode          in    1                    south  1 selects scan_clk for every flop
 scan_en            in    1                    south  scan shift enable
-scan_in            in    TOP_SCAN_CHAINS      south  chain inputs
-scan_out           out   TOP_SCAN_CHAINS      south  chain outputs
+scan_in            in    TOP_SCAN_CHAINS      both   chain inputs, by half (below)
+scan_out           out   TOP_SCAN_CHAINS      both   chain outputs, by half (below)
 req_valid          in    1                    north  request valid
 req_ready          out   1                    north  request ready (register)
 req_addr_0         in    48                   north  fetch-block address of block 0
@@ -47,7 +47,12 @@ status_data        out   32                   south  status response, 0 when sta
 
 TOP_SCAN_CHAINS is 4 x BANK_SCAN_CHAINS + SPINE_SCAN_CHAINS (100). The chains of
 u_bank_0 take the lowest bits, followed by those of banks 1 to 3 and then the
-spine's chains.
+spine's chains. From release 1.2 each chain's scan_in and scan_out bits stand on
+the edge of the half where the chain lies: bits 0 to 18 (u_bank_0), 38 to 56
+(u_bank_2) and 88 to 99 (the spine's northern chains) on the north edge, bits
+19 to 37 (u_bank_1), 57 to 75 (u_bank_3) and 76 to 87 (the spine's southern
+chains) on the south edge (specification, section 12.3). In release 1.1 every
+scan bit stood on the south edge.
 
 The hashes read bits [27:2] of req_addr_0 and bits [27:4] of req_addr_1. The
 other address bits take no part in steering, indexing or tagging, so addresses

@@ -693,7 +693,8 @@ the specification's limit of 200. The flow's synthesis, which keeps every regist
 by name, gave 3,183 flops per bank (19 chains of at most 168) and 4,147 in the
 spine (24 chains of at most 173). scan_in and scan_out of each level are declared
 in the RTL with the outputs tied low. The top's scan ports carry the four banks'
-chains first (bank 0 in the lowest bits) and the spine's chains last.
+chains first (bank 0 in the lowest bits) and the spine's chains last. Each test
+port stands on the edge of the half where its chain lies (section 12.3).
 
 11.3 Clock Gates
 ----------------
@@ -759,45 +760,78 @@ The die is a north-south spine between two columns of banks. u_bank_0 (north-wes
 and u_bank_1 (south-west) are placed R0. u_bank_2 (north-east) and u_bank_3
 (south-east) are their mirror images (MY), so every bank's port edge faces the
 spine. The die is two bank widths and the spine wide, and two bank heights and
-the channel between them high. It is fixed at 208.872 x 272.700 um (56,960 um2),
-derived below.
+the gap between them high. Release 1.2 fixes it at 204.930 x 265.410 um
+(54,390 um2, within the specification's 54,400 um2), derived below. Release 1.1
+had 208.872 x 272.700 um (56,960 um2), with an 8.052 um channel and a 30.024 um
+spine. The measurement behind the change and its trials are in run records 20
+and 21.
 
 ====================================================  =====================
 Item                                                  Value
 ====================================================  =====================
-spine width, 30 um in whole sites of 0.054 um         30.024 um
-die width (89.424 + 30.024 + 89.424)                  208.872 um
-north banks, 132.3 + 8.0 um up to the 0.192 um grid   y = 140.352 um
-channel between the two banks of a side               8.052 um (at most 10)
-two bank heights and the channel                      272.652 um
-die height, whole rows of 0.27 um (1,010)             272.700 um
-die                                                   208.872 x 272.700 um
-die area                                              56,960 um2
+spine width, 483 sites of 0.054 um                    26.082 um
+die width (89.424 + 26.082 + 89.424)                  204.930 um
+north banks, on the 0.192 um grid                     y = 133.056 um
+gap between the two banks of a side                   0.756 um (at most 10)
+two bank heights and the gap                          265.356 um
+die height, whole rows of 0.27 um (983)               265.410 um
+die                                                   204.930 x 265.410 um
+die area                                              54,390 um2
 ====================================================  =====================
+
+The gap between the two banks of a side needs no wire, because every bank port
+faces the spine. The banks' outermost shapes reach 0.023 um past their outlines,
+so 0.756 um leaves 0.71 um between them. It is the largest gap on the 0.192 um
+grid (which keeps the banks' M4 and M6 pins on the top's tracks) that needs no
+more rows than 0.564 um; 0.18 um would save two rows. The spine is the widest
+in whole sites that keeps the die within 54,400 um2 with 983 rows.
 
 The layout script of the top (flow/top/floorplan.tcl) sets this outline as fixed
 values and stops when the banks no longer fit it. Its floorplan report gives the
-bank outline, the spine width and the channel that result.
+bank outline, the spine width and the gap that result.
 
-The spine is 30 um wide because it carries every crossbar wire and every top pin,
-not because of its cells. Its rows keep 1.08 um clear of the banks' port edges,
-which leaves 27.864 um of rows (7,598 um2), and its cells take 3,573 um2 of them
-after routing (run 08). The request register and the prediction registers sit at
-the north end of the spine, the update register at the south end, and the return
-registers between the north banks and the die centre. The channels between banks
-are plain channels and hold no cells.
+The spine's width is set by its wires, not by its cells: the vertical layers
+carry every wire between the north and the south banks and the two edges, and
+over the banks only M7 is free, which the top cannot reach there (a bank blocks
+M6, and M8 carries power). At 26.082 um the global route of release 1.2 uses
+43% of the free tracks of M3, M5 and M7 in the spine and up to 80% in its
+busiest band, where the banks' port groups meet near the die's middle (run 20).
+The rows keep 1.08 um clear of the banks' port edges. Cells take 54.3% of the
+rows after placement (floorplan check) and 64.5% after routing (run 21). The request
+register and the prediction registers sit at the north end of the spine, the
+update register at the south end, and the crossbars and return registers are
+placed by timing. The gaps between banks hold no cells, rows or signal wires;
+the top's M7, M8 and M9 power straps pass over them.
 
 12.3 Pins and Layers
 --------------------
 
 Banks block M1 to M6, and the top has no horizontal signal layer above M6 (M7 is
-vertical). Every top pin therefore lies within the spine's span, on M5 and M7. The
-north edge carries req_* and pred_* (307 pins). The south edge carries upd_*,
-status_*, clk, scan_clk, rst_n, test_mode, scan_en and the scan ports (200 pins
-plus two per scan chain). Split over two layers this is one pin per 0.2 um at the
-north edge, against track pitches of 0.048 um (M5) and 0.064 um (M7). If the
-congestion map shows the spine's ends overfull, a pin strip of at most 8 um along
-the die edge is added instead.
+vertical). Every top pin therefore lies on the north or south edge within the
+spine, at least 0.5 um from the banks, on M5 and M7. The north edge carries
+req_* and pred_* (307 pins) and the test ports of the chains in the north half;
+the south edge carries upd_*, status_*, clk, scan_clk, rst_n, test_mode, scan_en
+and the test ports of the chains in the south half:
+
+=============================================  ==========  =====
+Test ports                                     Chains of   Edge
+=============================================  ==========  =====
+scan_in[0:18], scan_out[0:18]                  u_bank_0    north
+scan_in[19:37], scan_out[19:37]                u_bank_1    south
+scan_in[38:56], scan_out[38:56]                u_bank_2    north
+scan_in[57:75], scan_out[57:75]                u_bank_3    south
+scan_in[76:87], scan_out[76:87]                spine       south
+scan_in[88:99], scan_out[88:99]                spine       north
+scan_en, scan_clk, test_mode                   all         south
+=============================================  ==========  =====
+
+The spine's chains are stitched by location after placement, and the stitch
+matches its bands of flops to the ports from south to north, so the twelve
+chains with north ports take the northern half of the spine's flops. This gives
+407 pins on the north edge and 300 on the south, against 307 and 400 in release
+1.1, where every test port stood on the south edge and 100 scan nets ran the
+spine's length. Pins take every second track; the north edge has 442 places on
+M5 and M7 that the grid leaves free.
 
 Banks route on M2 to M6. The top routes signals up to M7, and M8 and M9 carry the
 top's power mesh. A bank's grid ends in M6 straps that are its power pins, and the

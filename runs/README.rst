@@ -42,4 +42,18 @@ bfd3f15   both     flat, own script      +51.8 ps    +51.8 ps   0          +4.3 
 ee796f9   bank     routed, sign-off      +90.5 ps    +93.4 ps   0          +11.0     0         0      4,056.1     19
 ee796f9   top      routed, sign-off      +33.2 ps    +33.2 ps   0          +24.5     0         0      3,676.2     19
 ee796f9   both     flat, own script      +39.7 ps    +39.7 ps   0          +11.7     n/a       n/a    n/a         19
+7130229   top      global route          +25.3 ps    +25.3 ps   0          +29.7     0         n/a    3,676.2     20
+b0f059a+  top      global route          +0.7 ps     +0.7 ps    0          +29.4     0         n/a    3,678.9     20
+b0f059a+  top      routed, extracted     +50.1 ps    +50.1 ps   0          +18.0     0         0      3,678.9     20
+b0f059a+  top      routed, sign-off      +38.9 ps    +38.9 ps   0          +20.0     0         0      3,678.9     20
+6473282   top      routed, extracted     +47.5 ps    +47.5 ps   0          +25.0     0         0      3,759.6     20
+6473282   bank     routed, sign-off      +90.5 ps    +93.4 ps   0          +11.0     0         0      4,056.1     21
+6473282   top      routed, sign-off      +38.7 ps    +38.7 ps   0          +28.0     0         0      3,759.6     21
+6473282   both     flat, own script      +59.5 ps    +59.5 ps   0          +11.7     n/a       n/a    n/a         21
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
+
+b0f059a+ is trial A of run 20: the outline, pins and checks of 6473282 with the
+hold repair margin of release 1.1 (30 ps). Its sign-off row ran the timing and
+layout groups alone (--only). The 7130229 row is release 1.1 measured at global
+route; from run 20 on the top's die is 204.930 x 265.410 um (54,390 um2),
+before it 208.872 x 272.700 um (56,960 um2).

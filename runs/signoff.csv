@@ -19,16 +19,16 @@ tobago_bpu,bench_bist_cycles,2576
 tobago_bpu,bench_prediction_latency_cycles,6
 tobago_bpu,bench_predictions_per_cycle,2
 tobago_bpu,bench_updates_per_cycle,0.833
-tobago_bpu,cell_area_um2,3676.24
-tobago_bpu,core_area_um2,7598.51
-tobago_bpu,die_area_um2,56959.4
+tobago_bpu,cell_area_um2,3759.56
+tobago_bpu,core_area_um2,5833.18
+tobago_bpu,die_area_um2,54390.5
 tobago_bpu,excepted_endpoints,6
 tobago_bpu,exceptions,16
-tobago_bpu,hold_slack_ns,0.024548
+tobago_bpu,hold_slack_ns,0.027995
 tobago_bpu,max_delays_ns,11.176
 tobago_bpu,period_ns,1.176
-tobago_bpu,power_mw,202.523
-tobago_bpu,setup_slack_ns,0.033155
+tobago_bpu,power_mw,202.519
+tobago_bpu,setup_slack_ns,0.038745
 tobago_bpu,synth_cells,15184
 tobago_bpu,timed_endpoints,29444
-tobago_bpu,wire_length_um,265295
+tobago_bpu,wire_length_um,246609
