@@ -41,25 +41,25 @@ Figures
 
 Release 1.1 is run 19 (commit ee796f9).
 
-==========================  =================  =================
-Figure                      Run 19 (1.1)       Run 21 (1.2)
-==========================  =================  =================
-Die                         208.872 x 272.700  204.930 x 265.410
-Die area                    56,960 um2         54,390 um2
-Spine, gap between banks    30.024, 8.052 um   26.082, 0.756 um
-Pins north, south           307, 400           407, 300
-Spine cell area (routed)    3,676.2 um2        3,759.6 um2
-Spine cells (final)         26,262             27,919
-Wire length, top            265,295 um         246,609 um
-Top setup slack (SS)        +33.2 ps           +38.7 ps
-Top hold slack (FF)         +24.5 ps           +28.0 ps
-Flat setup slack (SS)       +39.7 ps           +59.5 ps
-Flat hold slack (FF)        +11.7 ps           +11.7 ps
-Top IR drop (estimate)      1.02% (VDD)        1.03% (VSS), share 2%
-Block power (estimate)      202.5 mW           202.5 mW
-Mutants, top, all/control   28 of 30, 19 of 20 28 of 30, 19 of 20
-Bank                        unchanged          unchanged
-==========================  =================  =================
+==========================  ===================  =====================
+Figure                      Run 19 (1.1)         Run 21 (1.2)
+==========================  ===================  =====================
+Die                         208.872 x 272.700    204.930 x 265.410
+Die area                    56,960 um2           54,390 um2
+Spine, gap between banks    30.024, 8.052 um     26.082, 0.756 um
+Pins north, south           307, 400             407, 300
+Spine cell area (routed)    3,676.2 um2          3,759.6 um2
+Spine cells (final)         26,262               27,919
+Wire length, top            265,295 um           246,609 um
+Top setup slack (SS)        +33.2 ps             +38.7 ps
+Top hold slack (FF)         +24.5 ps             +28.0 ps
+Flat setup slack (SS)       +39.7 ps             +59.5 ps
+Flat hold slack (FF)        +11.7 ps             +11.7 ps
+Top IR drop (estimate)      1.02% (VDD)          1.03% (VSS), share 2%
+Block power (estimate)      202.5 mW             202.5 mW
+Mutants, top, all/control   28 of 30, 19 of 20   28 of 30, 19 of 20
+Bank                        unchanged            unchanged
+==========================  ===================  =====================
 
 The top's worst setup path is rst_n into the reset synchronizer, bounded to one
 period by set_max_delay; its worst hold path at FF runs from upd_data[96] into
@@ -135,21 +135,21 @@ run of the locked testbench (+test=loop, seeds 1 to 10, no repairs) and a
 scratch copy that leaves repairs on in the loop run alone (one line changed,
 as in run 11, not committed) gave:
 
-====  ===============  =============  =======
-Seed  Locked testbench Repairs on     Repairs
-      updates/cycle    updates/cycle
-====  ===============  =============  =======
-1     0.825            0.777          14
-2     0.824            0.765          15
-3     0.828            0.775          16
-4     0.821            0.777          16
-5     0.816            0.794          18
-6     0.828            0.761          18
-7     0.829            0.780          17
-8     0.824            0.711          17
-9     0.829            0.804          15
-10    0.830            0.760          16
-====  ===============  =============  =======
+====  ================  =============  =======
+Seed  Locked testbench  Repairs on     Repairs
+      updates/cycle     updates/cycle
+====  ================  =============  =======
+1     0.825             0.777          14
+2     0.824             0.765          15
+3     0.828             0.775          16
+4     0.821             0.777          16
+5     0.816             0.794          18
+6     0.828             0.761          18
+7     0.829             0.780          17
+8     0.824             0.711          17
+9     0.829             0.804          15
+10    0.830             0.760          16
+====  ================  =============  =======
 
 Every run held 2.000 predictions per cycle with no claim. Means: 0.825 without
 repairs (0.811 in run 11), 0.770 with them (0.779 in run 11). Seed 8 with
