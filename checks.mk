@@ -14,7 +14,8 @@ endif
         check-flat-timing check-flat-timing-slow check-flat-timing-fast \
         check-estimated-parasitics check-own-faults \
         check-bist-gate check-bist-gate-bench check-bist-gate-macros check-capture-gate \
-        report-clocks report-clocks-slow report-clocks-fast report-outline
+        report-clocks report-clocks-slow report-clocks-fast report-outline report-halo \
+        report-hold
 
 # -----------------------------------------------------------------------------
 # Netlists
@@ -277,6 +278,106 @@ report-outline:
 	@$(KLAYOUT_PYTHON) scripts/outline_usage.py $(OUTLINE_OUT) --gds build/top/tobago_bpu.gds > $(OUTLINE_OUT)/usage.out 2>&1 || \
 	  { echo "$@: FAIL $$(tail -1 $(OUTLINE_OUT)/usage.out)"; exit 1; }
 	@echo "$@: $(OUTLINE_OUT)/usage.rpt and usage.png"
+
+# -----------------------------------------------------------------------------
+# Macro sides
+# -----------------------------------------------------------------------------
+# Pins, routes, rows, taps, grid and rules at every side of the bank's macros,
+# from its routed database and its database after repair at global route,
+# which is routed globally again.
+HALO_OUT            ?= $(CHECK_ROOT)/halo
+HALO_DB             ?= build/bank/final.odb
+HALO_GR_DB          ?= build/bank/global_route.odb
+HALO_SECTIONS       := 1 2 3 4 5 6 7 8 9
+
+report-halo:
+	$(call require,$(HALO_DB) $(HALO_GR_DB))
+	@mkdir -p $(HALO_OUT)
+	@rm -f $(HALO_OUT)/facts.txt $(HALO_OUT)/halo.rpt
+	@HALO_DB=$(HALO_DB) HALO_GR_DB=$(HALO_GR_DB) HALO_DIR=$(HALO_OUT) \
+	  timeout $(CHECK_TIMEOUT) $(PNR) -log $(HALO_OUT)/dump.log scripts/halo_dump.tcl > $(HALO_OUT)/dump.out 2>&1 || \
+	  { echo "$@: FAIL the facts were not written, see $(HALO_OUT)/dump.out"; exit 1; }
+	@python3 scripts/halo_usage.py $(HALO_OUT) > $(HALO_OUT)/usage.out 2>&1 || \
+	  { echo "$@: FAIL $$(tail -1 $(HALO_OUT)/usage.out)"; exit 1; }
+	@for section in $(HALO_SECTIONS); do \
+	  grep -q "^$$section\. " $(HALO_OUT)/halo.rpt || { echo "$@: FAIL section $$section is missing from $(HALO_OUT)/halo.rpt"; exit 1; }; \
+	done
+	@echo "$@: $(HALO_OUT)/halo.rpt"
+
+# -----------------------------------------------------------------------------
+# Hold repair by endpoint class
+# -----------------------------------------------------------------------------
+# The hold buffers of each level by the class of their chain, and the hold
+# slack of each class at the fast corner after repair at global route and
+# after routing. One session a level, stage and mode, run side by side.
+HOLD_OUT            ?= $(CHECK_ROOT)/hold
+HOLD_BANK_DIR       ?= build/bank
+HOLD_TOP_DIR        ?= build/top
+HOLD_MODES          ?= func bist shift
+HOLD_SLACK_LIMIT    ?= 120
+HOLD_NEAR           ?= 55
+HOLD_JOBS           ?= 6
+HOLD_TIMEOUT        ?= 900
+TOP_HOOK            ?= tools/top_hook.tcl
+
+HOLD_BANK_INPUTS    := $(HOLD_BANK_DIR)/global_route.odb $(HOLD_BANK_DIR)/final.odb \
+                       $(HOLD_BANK_DIR)/tobago_bank_fast.spef $(HOLD_BANK_DIR)/tobago_bank_fast.lib \
+                       $(HOLD_BANK_DIR)/tobago_bank.lef
+HOLD_TOP_INPUTS     := $(HOLD_TOP_DIR)/global_route.odb $(HOLD_TOP_DIR)/final.odb \
+                       $(HOLD_TOP_DIR)/tobago_bpu_fast.spef $(TOP_HOOK)
+HOLD_SESSIONS       := hold-cells-bank hold-cells-top \
+                       $(foreach level,bank top,$(foreach stage,global_route routed,$(foreach mode,$(HOLD_MODES),hold-slack-$(level)-$(stage)-$(mode))))
+
+hold_dir      = $(if $(filter top,$(1)),$(HOLD_TOP_DIR),$(HOLD_BANK_DIR))
+hold_database = $(call hold_dir,$(1))/$(if $(filter routed,$(2)),final,global_route).odb
+hold_spef     = $(call hold_dir,$(1))/$(if $(filter top,$(1)),tobago_bpu,tobago_bank)_fast.spef
+
+# $(call hold_session,NAME,SCRIPT,RESULT LINE,SETTINGS)
+define hold_session
+	@mkdir -p $(HOLD_OUT)
+	@$(4) timeout $(HOLD_TIMEOUT) $(PNR) -log $(HOLD_OUT)/$(1).log $(2) > $(HOLD_OUT)/$(1).out 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "$@: FAIL the session ran past $(HOLD_TIMEOUT) s, see $(HOLD_OUT)/$(1).out"; exit 1; \
+	elif [ $$status -ne 0 ]; then \
+	  echo "$@: FAIL the session stopped with exit $$status, see $(HOLD_OUT)/$(1).out"; exit 1; \
+	elif ! grep -q '^$(3)' $(HOLD_OUT)/$(1).out; then \
+	  echo "$@: FAIL the session ended without its result line, see $(HOLD_OUT)/$(1).out"; exit 1; \
+	fi
+	@echo "$@: $$(grep -m 1 '^$(3)' $(HOLD_OUT)/$(1).out)"
+endef
+
+report-hold:
+	$(call require,$(HOLD_BANK_INPUTS) $(HOLD_TOP_INPUTS))
+	@test -n "$(strip $(HOLD_MODES))" || { echo "$@: FAIL no modes given"; exit 1; }
+	@for mode in $(HOLD_MODES); do \
+	  for file in constraints/tobago_bank_$$mode.sdc constraints/tobago_bpu_$$mode.sdc; do \
+	    test -r $$file || { echo "$@: FAIL cannot read $$file"; exit 1; }; \
+	  done; \
+	done
+	@mkdir -p $(HOLD_OUT)
+	@rm -f $(HOLD_OUT)/hold.rpt $(HOLD_OUT)/cells_*.txt $(HOLD_OUT)/slack_*.txt
+	@$(MAKE) --no-print-directory -f checks.mk -j $(HOLD_JOBS) $(HOLD_SESSIONS) || \
+	  { echo "$@: FAIL a session failed, see the lines above"; exit 1; }
+	@python3 scripts/hold_report.py $(HOLD_OUT) --modes "$(HOLD_MODES)" \
+	  --limit $(HOLD_SLACK_LIMIT) --near $(HOLD_NEAR) \
+	  --source bank=$(HOLD_BANK_DIR) --source top=$(HOLD_TOP_DIR) > $(HOLD_OUT)/report.out 2>&1 || \
+	  { echo "$@: $$(tail -1 $(HOLD_OUT)/report.out)"; exit 1; }
+	@echo "$@: $(HOLD_OUT)/hold.rpt"
+
+hold-cells-bank hold-cells-top: hold-cells-%:
+	$(call hold_session,cells_$*,scripts/hold_classes.tcl,hold classes: ,\
+	  HOLD_DUMP=$(HOLD_OUT)/cells_$*.txt HOLD_DB=$(call hold_dir,$*)/final.odb \
+	  $(if $(filter top,$*),HOLD_BANK_LEF=$(HOLD_BANK_DIR)/tobago_bank.lef))
+
+# The stem is LEVEL-STAGE-MODE
+hold-slack-%:
+	$(call hold_session,slack_$(subst -,_,$*),scripts/hold_slack.tcl,hold slack: ,\
+	  HOLD_LEVEL=$(word 1,$(subst -, ,$*)) HOLD_STAGE=$(word 2,$(subst -, ,$*)) HOLD_MODE=$(word 3,$(subst -, ,$*)) \
+	  HOLD_DUMP=$(HOLD_OUT)/slack_$(subst -,_,$*).txt HOLD_SLACK_LIMIT=$(HOLD_SLACK_LIMIT) \
+	  HOLD_DB=$(call hold_database,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  HOLD_SPEF=$(call hold_spef,$(word 1,$(subst -, ,$*))) \
+	  HOLD_BANK_LIBERTY=$(HOLD_BANK_DIR)/tobago_bank_fast.lib TOP_HOOK=$(TOP_HOOK))
 
 # -----------------------------------------------------------------------------
 # Planted faults
