@@ -21,6 +21,7 @@ set_wire_rc -clock -layer M5
 # Repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
+read_mode_constraints tobago_bank $modes
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 

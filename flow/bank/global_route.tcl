@@ -25,6 +25,7 @@ global_route -congestion_report_file build/bank/congestion.rpt
 # Repair on routed estimates
 # -----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+read_mode_constraints tobago_bank $modes
 report_scenes build/bank/timing_global_route_before.rpt $modes
 
 # Sign-off checks slew on every net, also on the scan_en and test_mode trees,

@@ -49,6 +49,20 @@ proc define_mode_scenes {design modes {corners {slow fast}}} {
   }
 }
 
+# The port delays count from the registers' mean clock arrival, which the
+# wires move. Read before any parasitics, the constraints chose a reference
+# register that the estimated wires then clocked 18 ps after the mean, so
+# hold repair saw 42 ps on input paths that sign-off timed at 25 ps (run
+# record 22). They are read again once the parasitics are in place, and the
+# reference of each mode is kept for later use.
+proc read_mode_constraints {design modes} {
+  global port_reference
+  foreach mode $modes {
+    read_sdc -mode $mode constraints/${design}_${mode}.sdc
+    set port_reference($mode) $::outside
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Timing summary
 # -----------------------------------------------------------------------------

@@ -17,6 +17,7 @@ define_mode_scenes tobago_bpu $modes
 source $platform_dir/setRC.tcl
 
 # Settings that only the router has stand in a hook of the tool layer
+set hold_repair_options {}
 if {[info exists ::env(TOP_HOOK)]} {
   source $::env(TOP_HOOK)
 }
@@ -27,9 +28,10 @@ set_wire_rc -clock -layer M5
 # Repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
+read_mode_constraints tobago_bpu $modes
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 
 # -----------------------------------------------------------------------------
 # Legal placement

@@ -13,6 +13,7 @@ define_mode_scenes tobago_bpu $modes
 source $platform_dir/setRC.tcl
 
 # Settings that only the router has stand in a hook of the tool layer
+set hold_repair_options {}
 if {[info exists ::env(TOP_HOOK)]} {
   source $::env(TOP_HOOK)
 }
@@ -29,21 +30,28 @@ global_route -congestion_report_file build/top/congestion.rpt -verbose
 # Repair on routed estimates
 # -----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+read_mode_constraints tobago_bpu $modes
 report_scenes build/top/timing_global_route_before.rpt $modes
 
-# Hold is repaired to 36 ps. Detailed routing takes some of the hold slack
-# that the global routes foretell at the fast corner: 6 ps in release 1.1 and
-# 11 ps on the narrower spine of release 1.2, on the update inputs' paths into
-# their port registers at the south end (trial A of run 20: 30 ps at global
-# route, 19.1 ps routed, 20.0 ps at sign-off). Timed flat with the banks the
-# port delays count from an earlier mean arrival, which takes about 20 ps more
-# from the input ports' hold paths (run 13: a repair to 20 ps left +0.5 ps
-# flat). The default limit of 4,580 buffers stopped the repair short of its
-# margin, so it is raised.
+# Hold is repaired by class of path, from the slack that detailed routing
+# took in run record 22. Paths inside the spine and to the banks lost at most
+# 16.5 ps, so they are repaired to 20 ps. Paths from the block's inputs get
+# 10 ps more, by a lower minimum input delay in this session alone, because
+# flat timing counts the port delays from the mean arrival of every register,
+# the banks' too, and read these paths 4 ps worse than the top alone.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 40 -max_buffer_percent 60
+repair_timing -hold -hold_margin 20 {*}$hold_repair_options
+
+set data_inputs [get_ports [lsearch -all -inline -not -regexp \
+  [lmap port [all_inputs] {get_full_name $port}] {^(clk|scan_clk|scan_en|test_mode)$}]]
+foreach mode $modes {
+  set_mode $mode
+  set_input_delay -min -10 {*}$port_reference($mode) $data_inputs
+}
+repair_timing -hold -hold_margin 20 {*}$hold_repair_options
+read_mode_constraints tobago_bpu $modes
 
 # The sign-off modes hold scan_en and test_mode constant, so the repairs above
 # see no slew on the scan enable tree, while the sign-off's electrical check
