@@ -88,13 +88,10 @@ FLOORPLAN_LEFS     ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                       $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 FLOORPLAN_CHECK    := openroad -no_init -no_splash -exit -threads $(CI_THREADS) scripts/check_floorplan.tcl
 
-# The bank flow keeps its macro halo in the floorplan script, not on the
-# instances, so the check takes the same figure here.
-BANK_HALO_UM       ?= 2.16
 BANK_SETTINGS      ?= $(wildcard flow/bank/*.tcl)
 TOP_SETTINGS       ?= $(wildcard flow/top/*.tcl)
 
-check_bank = FLOORPLAN_LEVEL=bank FLOORPLAN_HALO_UM=$(BANK_HALO_UM) \
+check_bank = FLOORPLAN_LEVEL=bank \
              FLOORPLAN_START_DEF=$(BANK_START_DEF) \
              FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" \
              FLOORPLAN_SETTINGS="$(BANK_SETTINGS)"

@@ -16,10 +16,6 @@ set start_def {}
 if {[info exists ::env(FLOORPLAN_START_DEF)]} {
   set start_def $::env(FLOORPLAN_START_DEF)
 }
-set halo_default_um {}
-if {[info exists ::env(FLOORPLAN_HALO_UM)]} {
-  set halo_default_um $::env(FLOORPLAN_HALO_UM)
-}
 
 if {$level ni {bank top}} {
   puts "FLOORPLAN FAIL level: $level is neither bank nor top"
@@ -194,11 +190,6 @@ foreach macro $macros {
     set bottom [$halo yMin]
     set right  [$halo xMax]
     set top    [$halo yMax]
-  } elseif {$halo_default_um ne ""} {
-    set left   [expr {round($halo_default_um * $dbu)}]
-    set bottom $left
-    set right  $left
-    set top    $left
   } elseif {$level eq "bank"} {
     fail keepout "[$macro getName] has no halo"
     continue

@@ -196,6 +196,27 @@ foreach mode $modes {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     report_checks -path_delay $boundary_delay -through $boundary_pins -digits 1 >> $paths_file
   }
+
+  # Worst path from the block's inputs, whose delays count from the mean
+  # clock arrival of every register, the banks' too
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk scan_clk}} {
+      lappend inputs $port
+    }
+  }
+  set worst [find_timing_paths -path_delay $boundary_delay -from $inputs]
+  if {[llength $worst] == 0} {
+    fail "$mode at $corner: no $boundary_check path from the inputs"
+  }
+  set path [lindex $worst 0]
+  set inputs_worst($mode) [format "%-6s %-6s %-10s %-5s %8.1f ps  %s -> %s" $mode $corner inputs \
+    $boundary_check [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  set paths [open $paths_file a]
+  puts $paths "\n# $mode at $corner: worst $boundary_check path from the inputs"
+  close $paths
+  report_checks -path_delay $boundary_delay -from $inputs -digits 1 >> $paths_file
 }
 
 # Worst boundary path of each bank instance in every mode
@@ -205,6 +226,10 @@ foreach mode $modes {
   foreach line $boundary($mode) {
     puts $report $line
   }
+}
+puts $report "\nWorst path from the block's inputs"
+foreach mode $modes {
+  puts $report $inputs_worst($mode)
 }
 close $report
 

@@ -35,9 +35,10 @@ add_pdn_connect -grid bank -layers {M5 M6}
 # Macros
 # -----------------------------------------------------------------------------
 # The macros' supply pins are M4 bars across their width. The M5 straps that
-# cross a macro take them with V4 cuts.
+# cross a macro take them with V4 cuts. The rows already end at the halos,
+# so the macro grid needs no halo of its own.
 define_pdn_grid -name macros -macro -voltage_domains CORE \
-  -cells {fakeram_256x64 fakeram7_256x32} -halo {2.16 2.16 2.16 2.16}
+  -cells {fakeram_256x64 fakeram7_256x32} -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

@@ -45,20 +45,22 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 # grid, the die height is a whole number of rows, and the rows keep 1.08 um
 # clear of the banks' port edges for pin access.
 #
-# The outline is that of release 1.2 (specification, section on the
-# floorplan). The two banks of a column stand 0.756 um apart, the smallest
-# gap on the 0.192 um grid that costs no row over a gap of 0.564 um and keeps
-# 0.71 um between the banks' outermost shapes, which reach 0.023 um past their
-# outlines. The spine is 483 sites (26.082 um), the widest that keeps the die
-# within the specification's 54,400 um2. A bank that no longer fits the
-# outline stops the floorplan.
+# The outline is that of release 1.3 (specification, section on the
+# floorplan). The two banks of a column stand 0.228 um apart, the least gap
+# on the 0.192 um grid that keeps their outermost shapes, which reach 0.023 um
+# past the outlines, 0.182 um apart, more than the widest spacing rule of
+# their layers (0.072 um). The spine is 483 sites (26.082 um), set by its
+# busiest band, where the global routes take up to 80% of the free vertical
+# tracks. At 24.516 um edges there filled to 100% and the clock tree grew
+# 44 ps deeper (run record 22). A bank that no longer fits the outline stops
+# the floorplan.
 set row_height  0.27
 set site_width  0.054
 set track_grid  0.192
 set spine_sites 483
 set bank_gap    1.08
-set die_rows    983
-set north_y     133.056
+set die_rows    965
+set north_y     130.368
 
 set south_y     0.0
 set channel     [expr {$north_y - $bank_height}]
@@ -72,7 +74,7 @@ set die_height  [expr {$die_rows * $row_height}]
 if {abs($north_y / $track_grid - round($north_y / $track_grid)) > 1e-6} {
   error "floorplan: north bank row $north_y um is off the $track_grid um grid"
 }
-if {$channel < 0.5 || $north_y + $bank_height > $die_height + 1e-6} {
+if {$channel < 0.2 || $north_y + $bank_height > $die_height + 1e-6} {
   error "floorplan: banks of $bank_width x $bank_height um do not fit the outline $die_width x $die_height um"
 }
 
