@@ -501,6 +501,117 @@ def gcell_usage(facts, report):
     return result
 
 
+def column_crossings(facts, report):
+    report.title("4.1 Routes across the macro columns")
+    if facts["gr"] is None:
+        fail(f"section 4.1 needs the global route, which was skipped: {facts['gr_skipped']}")
+    gr = facts["gr"]
+    die = facts["die"]
+    xs = gr["x"] + [die[2]]
+    ys = gr["y"] + [die[3]]
+    order = ["M2", "M4", "M6", "M3", "M5"]
+    if any(layer not in gr["layers"] for layer in order):
+        fail(f"the gcells hold layers {' '.join(gr['layers'])}, not {' '.join(order)}")
+    slots = [gr["layers"].index(layer) for layer in order]
+
+    # columns by x span
+    columns = defaultdict(list)
+    for macro in facts["macros"]:
+        columns[(round(macro["box"][0], 3), round(macro["box"][2], 3))].append(macro)
+    if not columns:
+        fail("no macros for section 4.1")
+
+    def gcells_in(x0, x1, y0, y1):
+        inside = [i for i in range(len(xs) - 1) if x0 <= (xs[i] + xs[i + 1]) / 2 < x1]
+        if not inside:
+            fail(f"no gcell centre lies between x {x0:.3f} and {x1:.3f}")
+        rows = [j for j in range(len(ys) - 1) if y0 <= (ys[j] + ys[j + 1]) / 2 < y1]
+        how = "centre"
+        if not rows:
+            rows = [j for j in range(len(ys) - 1) if ys[j] < y1 and y0 < ys[j + 1]]
+            how = "overlap"
+        for i in inside:
+            for j in rows:
+                if (i, j) not in gr["cells"]:
+                    fail(f"gcell {i} {j} is missing from the global route")
+        return [(i, j) for i in inside for j in rows], how
+
+    def totals(cells):
+        use = [sum(gr["cells"][c][2 * k + 1] for c in cells) for k in slots]
+        cap = [sum(gr["cells"][c][2 * k] for c in cells) for k in slots]
+        return use, cap
+
+    def ratio(use, cap):
+        if cap == 0:
+            return f"{'no capacity':20}"
+        return f"{100 * use / cap:5.1f}% {int(use):6d}/{int(cap):<6d}"
+
+    report.line("The macros are grouped into columns by their x span. A column's gcells are those whose")
+    report.line("centre lies within its x span, and a strip takes the gcells whose centre lies within its")
+    report.line("y span. A strip that holds no gcell centre takes the gcells that overlap it instead, marked")
+    report.line("overlap. A gap gcell can reach over the macros beside it, so blockage use counts there.")
+    report.line("Each layer reads use/capacity summed over the strip's gcells. M2, M4 and M6 run east-west")
+    report.line("and carry the routes across a column, M3 and M5 are given for completeness. The line over")
+    report.line("the macros spans the column's first to last macro, and its height and rows count the")
+    report.line("macros alone.")
+    crossing = []
+    for (x0, x1), macros in sorted(columns.items()):
+        macros.sort(key=lambda m: m["box"][1])
+        for lower, upper in zip(macros, macros[1:]):
+            if upper["box"][1] < lower["box"][3]:
+                fail(f"{lower['name']} and {upper['name']} overlap in the column at x {x0:.3f}")
+        kinds = defaultdict(int)
+        for macro in macros:
+            kinds[kind_of(macro)] += 1
+        report.line()
+        report.line(f"Column x {x0:.3f}-{x1:.3f} um, " +
+                    ", ".join(f"{count} x {kind}" for kind, count in sorted(kinds.items())) +
+                    ", south to north: " + " ".join(re.sub(r"\.u_collar.*", "", m["name"]).replace("\\", "") for m in macros))
+        report.line(f"  {'strip':16} {'y from':>8} {'y to':>8} {'height':>7} {'rows':>4} {'gcells':>6} {'by':8}" +
+                    "".join(f"   {layer + ' use/cap':19}" for layer in order).rstrip())
+
+        strips = [("south edge", die[1], macros[0]["box"][1])]
+        for number, (lower, upper) in enumerate(zip(macros, macros[1:]), 1):
+            strips.append((f"gap {number}", lower["box"][3], upper["box"][1]))
+        strips.append(("north edge", macros[-1]["box"][3], die[3]))
+        for label, y0, y1 in strips:
+            head = f"  {label:16} {y0:8.3f} {y1:8.3f} {y1 - y0:7.3f}"
+            if y1 - y0 < 0.001:
+                report.line(f"{head} {0:4d} {0:6d} {'-':8} no strip: the macro meets the die edge")
+                continue
+            cells, how = gcells_in(x0, x1, y0, y1)
+            use, cap = totals(cells)
+            rows = len({j for _, j in cells})
+            report.line((f"{head} {rows:4d} {len(cells):6d} {how:8}" +
+                         "".join(f" {ratio(u, c)}" for u, c in zip(use, cap))).rstrip())
+
+        over = set()
+        over_how = "centre"
+        for macro in macros:
+            cells, how = gcells_in(x0, x1, macro["box"][1], macro["box"][3])
+            over.update(cells)
+            if how != "centre":
+                over_how = how
+        use, cap = totals(over)
+        height = sum(m["box"][3] - m["box"][1] for m in macros)
+        rows = len({j for _, j in over})
+        report.line(f"  {'over the macros':16} {macros[0]['box'][1]:8.3f} {macros[-1]['box'][3]:8.3f} {height:7.3f} "
+                    f"{rows:4d} {len(over):6d} {over_how:8}" +
+                    "".join(f" {ratio(u, c)}" for u, c in zip(use, cap)).rstrip())
+        m6 = slots[order.index("M6")]
+        full = sum(1 for c in over if gr["cells"][c][2 * m6 + 1] >= gr["cells"][c][2 * m6] > 0)
+        blocked = sum(1 for c in over if gr["cells"][c][2 * m6] == 0)
+        crossing.append((x0, x1, kinds, use[order.index("M6")], cap[order.index("M6")], full, blocked, len(over)))
+
+    report.line()
+    report.line("M6 is the crossing layer of every column. Its use over the macros, with the gcells that are")
+    report.line("full (use at capacity) and those without M6 capacity:")
+    for x0, x1, kinds, use, cap, full, blocked, count in crossing:
+        label = ", ".join(f"{n} x {kind}" for kind, n in sorted(kinds.items()))
+        report.line(f"  column x {x0:7.3f}-{x1:7.3f} ({label:9}) M6 over the macros {ratio(use, cap).strip()}, "
+                    f"{full} of {count} gcells full, {blocked} without capacity")
+
+
 def taps(facts, report):
     report.title("5. Taps, endcaps and rows")
     tap_cells = [c for c in facts["cells"] if c["type"] == "CORE_WELLTAP"]
@@ -801,6 +912,7 @@ def main():
     access = pin_access(facts, report)
     shape_bands = bands(facts, report)
     gr = gcell_usage(facts, report)
+    column_crossings(facts, report)
     taps(facts, report)
     power(facts, report)
     least = rules(facts, report)
