@@ -719,39 +719,61 @@ the east edge.
 
 Starting utilization is the standard-cell area after the scan swap, before the
 clock tree and repair, over the core area outside the macros and their halos. The
-specification's target is 56%. The halo is 2.16 um (eight rows, forty sites) on
-every macro side, the macros of a column stand 0.96 um apart, and the channels
-between the columns are 6.48 um wide.
+specification's target is 56%. The macros of a column stand 0.96 um apart, and
+the channels between the columns hold 6.48 um of rows. The halos differ by side,
+from what each side was measured to need in release 1.2 (run record 22):
 
-The outline is the one that 56% starting utilization gave at RTL freeze, and it
-is now fixed at 89.424 x 132.300 um (11,831 um2). Its derivation from the
-synthesized netlist of the frozen RTL is given below (run 05).
+==========================================  ========  =========================================
+Side                                        Halo      Need
+==========================================  ========  =========================================
+pin side (east)                             1.08 um   first cut off half the pins within 0.9 um
+pinless side facing a channel (west)        0.216 um  cells' rails 0.018 um from the blockage
+gap inside a column                         0.96 um   M2 and M4 cross the column there
+column ends at the north and south edges    1.056 um  M2 and M4 cross the column there
+T0's north and south sides                  0.27 um   one row, against 0.027 um of spacing
+==========================================  ========  =========================================
+
+A column's gaps and ends are the only places where M2 and M4 cross it, so they
+are kept clear of rows. With no space at the ends, M6 over the middle column
+filled to 100% at global route. The end halo is 22 M4 tracks, so the macros'
+pins stay on the M4 grid. Rows are cut at each halo side by side, and the
+halos are kept on the macro instances.
+
+The outline is the one that 56% starting utilization gives with these halos,
+and it is fixed at 85.968 x 130.140 um (11,188 um2). Its derivation from the
+synthesized netlist of the frozen RTL (release 1.2 onward) is given below.
 
 ====================================================  =====================
 Item                                                  Value
 ====================================================  =====================
-column of three tagged macros with halos              132.24 um
-bank height, whole rows of 0.27 um (490)              132.300 um
-standard-cell area after the scan swap                3,353.9 um2
+column of three tagged macros with end halos          130.032 um
+bank height, whole rows of 0.27 um (482)              130.140 um
+standard-cell area after the scan swap                3,440.7 um2
 macros, six of 16.72 x 42 um, one of 8.36 x 42 um     4,564.6 um2
-macro keep-out, clipped to the outline                5,868.8 um2
-width at 56%, (3,353.9 / 0.56 + 5,868.8) / 132.3      89.63 um
-bank width, nearest multiple of 0.432 um              89.424 um
-bank outline                                          89.424 x 132.300 um
-bank area                                             11,831 um2
-free core (11,831 less 5,868.8)                       5,962.0 um2
-starting utilization (3,353.9 / 5,962.0)              56.3%
+macro keep-out with halos, clipped to the outline     5,068.0 um2
+width at 56%, (3,440.7 / 0.56 + 5,068.0) / 130.14     86.15 um
+bank width, nearest multiple of 0.432 um              85.968 um
+bank outline                                          85.968 x 130.140 um
+bank area                                             11,188 um2
+free core (11,188 less 5,068.0)                       6,119.9 um2
+starting utilization (3,440.7 / 6,119.9)              56.2%
+over the core less the macros alone                   51.9%
 ====================================================  =====================
+
+Release 1.2 had 89.424 x 132.300 um (11,831 um2) with a 2.16 um halo on every
+side, whose keep-out of 5,868.8 um2 held 1,304 um2 more out of use; over the
+core less the macros alone it started at 47.4% with the same cell area.
 
 The layout script of the bank (flow/bank/floorplan.tcl) sets this outline as
 fixed values, so a change of synthesis settings moves the starting utilization
 and not the outline. The script stops when the macro columns no longer fit, and
 its floorplan report gives the starting utilization that results. The floorplan
-check (check-floorplan-bank) measures the same figure on the placed bank and
-fails outside 56% plus or minus 2 points. The rounding of the width to the
-0.432 um grid alone moves the figure by up to 0.6 points. The sign-off command's
-utilization counts the macros and reads 91% on the routed bank (run 08). The
-project's own check measures the figure defined here.
+check (check-floorplan-bank) measures the same figure on the placed bank from
+the halos on the macro instances, and fails outside 56% plus or minus 2 points,
+or on a macro without a halo. The rounding of the width to the 0.432 um grid
+alone moves the figure by up to 0.6 points. The sign-off command's utilization
+counts the macros and reads higher; the project's own check measures the
+figure defined here.
 
 12.2 Die and Spine
 ------------------
@@ -760,48 +782,49 @@ The die is a north-south spine between two columns of banks. u_bank_0 (north-wes
 and u_bank_1 (south-west) are placed R0. u_bank_2 (north-east) and u_bank_3
 (south-east) are their mirror images (MY), so every bank's port edge faces the
 spine. The die is two bank widths and the spine wide, and two bank heights and
-the gap between them high. Release 1.2 fixes it at 204.930 x 265.410 um
-(54,390 um2, within the specification's 54,400 um2), derived below. Release 1.1
-had 208.872 x 272.700 um (56,960 um2), with an 8.052 um channel and a 30.024 um
-spine. The measurement behind the change and its trials are in run records 20
-and 21.
+the gap between them high. Release 1.3 fixes it at 198.018 x 260.550 um
+(51,594 um2, within the specification's 51,800 um2), derived below. Release 1.2
+had 204.930 x 265.410 um (54,390 um2) with a 0.756 um gap, and release 1.1
+208.872 x 272.700 um (56,960 um2). The measurements behind the changes and
+their trials are in run records 20 and 22.
 
 ====================================================  =====================
 Item                                                  Value
 ====================================================  =====================
 spine width, 483 sites of 0.054 um                    26.082 um
-die width (89.424 + 26.082 + 89.424)                  204.930 um
-north banks, on the 0.192 um grid                     y = 133.056 um
-gap between the two banks of a side                   0.756 um (at most 10)
-two bank heights and the gap                          265.356 um
-die height, whole rows of 0.27 um (983)               265.410 um
-die                                                   204.930 x 265.410 um
-die area                                              54,390 um2
+die width (85.968 + 26.082 + 85.968)                  198.018 um
+north banks, on the 0.192 um grid                     y = 130.368 um
+gap between the two banks of a side                   0.228 um (at most 10)
+two bank heights and the gap                          260.508 um
+die height, whole rows of 0.27 um (965)               260.550 um
+die                                                   198.018 x 260.550 um
+die area                                              51,594 um2
 ====================================================  =====================
 
 The gap between the two banks of a side needs no wire, because every bank port
 faces the spine. The banks' outermost shapes reach 0.023 um past their outlines,
-so 0.756 um leaves 0.71 um between them. It is the largest gap on the 0.192 um
-grid (which keeps the banks' M4 and M6 pins on the top's tracks) that needs no
-more rows than 0.564 um; 0.18 um would save two rows. The spine is the widest
-in whole sites that keeps the die within 54,400 um2 with 983 rows.
+so 0.228 um leaves 0.182 um between them, more than the widest spacing rule of
+their layers (0.072 um). It is the least gap on the 0.192 um grid (which keeps
+the banks' M4 and M6 pins on the top's tracks) that does so.
 
 The layout script of the top (flow/top/floorplan.tcl) sets this outline as fixed
 values and stops when the banks no longer fit it. Its floorplan report gives the
 bank outline, the spine width and the gap that result.
 
-The spine's width is set by its wires, not by its cells: the vertical layers
-carry every wire between the north and the south banks and the two edges, and
-over the banks only M7 is free, which the top cannot reach there (a bank blocks
-M6, and M8 carries power). At 26.082 um the global route of release 1.2 uses
-43% of the free tracks of M3, M5 and M7 in the spine and up to 80% in its
-busiest band, where the banks' port groups meet near the die's middle (run 20).
-The rows keep 1.08 um clear of the banks' port edges. Cells take 54.3% of the
-rows after placement (floorplan check) and 64.5% after routing (run 21). The request
-register and the prediction registers sit at the north end of the spine, the
-update register at the south end, and the crossbars and return registers are
-placed by timing. The gaps between banks hold no cells, rows or signal wires;
-the top's M7, M8 and M9 power straps pass over them.
+The spine's width is set by its busiest band, where the banks' port groups meet
+near the die's middle. The vertical layers carry every wire between the north
+and the south banks and the two edges, and over the banks only M7 is free, which
+the top cannot reach there (a bank blocks M6, and M8 carries power). At 26.082 um
+the global routes take 42% of the free tracks of M3, M5 and M7 in the spine and
+73 to 79% in the band from 130 to 160 um, where one M7 edge is full. At
+24.516 um the band's use rose to 78 to 84%, with full edges on M3 and M7, and
+the clock tree grew 44 ps deeper (run record 22). The pins
+(43 to 44% of the free tracks on the north edge) and the rows (57% after
+routing) would allow a narrower spine. The rows keep 1.08 um clear of the
+banks' port edges. The request register and the prediction registers sit at the
+north end of the spine, the update register at the south end, and the crossbars
+and return registers are placed by timing. The gaps between banks hold no cells
+or rows; the top's M7, M8 and M9 power straps pass over them.
 
 12.3 Pins and Layers
 --------------------

@@ -50,6 +50,13 @@ b0f059a+  top      routed, sign-off      +38.9 ps    +38.9 ps   0          +20.0
 6473282   bank     routed, sign-off      +90.5 ps    +93.4 ps   0          +11.0     0         0      4,056.1     21
 6473282   top      routed, sign-off      +38.7 ps    +38.7 ps   0          +28.0     0         0      3,759.6     21
 6473282   both     flat, own script      +59.5 ps    +59.5 ps   0          +11.7     n/a       n/a    n/a         21
+7e22ff2+  bank     global route (B1)     +28.4 ps    +24.6 ps   0          +15.3     0         n/a    n/a         22
+7e22ff2+  bank     routed, extracted     +48.3 ps    +36.4 ps   0          +12.6     0         0      3,996.9     22
+7e22ff2+  bank     routed, sign-off      +70.4 ps    +70.9 ps   0          +13.4     0         0      3,996.9     22
+7e22ff2+  top      routed (T1)           +74.9 ps    +74.9 ps   0          +17.8     0         0      3,279.1     22
+7e22ff2+  top      routed (T2)           +22.0 ps    +22.0 ps   0          +14.9     0         0      3,285.0     22
+7e22ff2+  top      routed (T3)           +71.8 ps    +71.8 ps   0          +17.8     0         0      3,267.2     22
+7e22ff2+  top      routed, sign-off      +66.3 ps    +66.3 ps   0          +17.5     0         0      3,267.2     22
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
 
 b0f059a+ is trial A of run 20: the outline, pins and checks of 6473282 with the
@@ -57,3 +64,10 @@ hold repair margin of release 1.1 (30 ps). Its sign-off row ran the timing and
 layout groups alone (--only). The 7130229 row is release 1.1 measured at global
 route; from run 20 on the top's die is 204.930 x 265.410 um (54,390 um2),
 before it 208.872 x 272.700 um (56,960 um2).
+
+7e22ff2+ marks the trials of run 22, scratch changes on 7e22ff2 that became
+commits 0e7284a to 6093ed8. The bank rows after B1 are trial B4 and the top's
+sign-off row is T3, which equal 6093ed8 but for comments; their sign-off
+rows ran the timing and layout groups alone (--only). From run 22 on the bank
+is 85.968 x 130.140 um (11,188 um2) and the top 198.018 x 260.550 um
+(51,594 um2); B1 was 86.832 x 127.980 um and T2 196.452 x 260.550 um.
