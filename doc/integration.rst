@@ -37,19 +37,27 @@ macro) are marked as estimates.
 
 The block is a rectangle with a north-south spine between two columns of banks.
 Both outlines are fixed in the layout scripts (Tobago-BPU specification, section
-12). Their sizes are given below. Release 1.2 reduced the block from 208.872 x
-272.700 um (56,960 um2) by closing the channel between the banks of a column
-from 8.052 to 0.756 um and narrowing the spine from 30.024 to 26.082 um (run
-records 20 and 21); the bank is unchanged.
+12). Their sizes are given below. Release 1.3 cut the bank's macro halos to what
+each side was measured to need, which took the bank from 89.424 x 132.300 um
+(11,831 um2) to 85.968 x 130.140 um, and the gap between the banks of a column
+from 0.756 to 0.228 um (run record 22). Release 1.2 had reduced the block from
+208.872 x 272.700 um by closing that gap from 8.052 um and narrowing the spine
+from 30.024 to 26.082 um (run records 20 and 21).
 
 =========================  ======================  ============
 Item                       Size                    Area
 =========================  ======================  ============
-block (tobago_bpu)         204.930 x 265.410 um    54,390 um2
-bank (tobago_bank)         89.424 x 132.300 um     11,831 um2
+block (tobago_bpu)         198.018 x 260.550 um    51,594 um2
+bank (tobago_bank)         85.968 x 130.140 um     11,188 um2
 spine                      26.082 um wide          n/a
-gap between two banks      0.756 um high           n/a
+gap between two banks      0.228 um high           n/a
 =========================  ======================  ============
+
+Inside a bank the macros stand in three columns against the west edge, with
+halos of 1.08 um on their pin side, 0.216 um on their other sides that face
+cells and 1.056 um at the columns' ends, and 0.96 um between the macros of a
+column (specification, section 12.1). The halos are kept on the macro
+instances of the bank's database and DEF.
 
 2.2 Bank Placement
 ------------------
@@ -61,17 +69,17 @@ below, with the lower-left corner in block coordinates.
 ==========  ==========  ===========  ========================
 Instance    Position    Orientation  Lower-left corner (um)
 ==========  ==========  ===========  ========================
-u_bank_0    north-west  R0           (0.000, 133.056)
+u_bank_0    north-west  R0           (0.000, 130.368)
 u_bank_1    south-west  R0           (0.000, 0.000)
-u_bank_2    north-east  MY           (115.506, 133.056)
-u_bank_3    south-east  MY           (115.506, 0.000)
+u_bank_2    north-east  MY           (112.050, 130.368)
+u_bank_3    south-east  MY           (112.050, 0.000)
 ==========  ==========  ===========  ========================
 
-The spine spans x = 89.424 to 115.506 um. Standard cells sit in the spine only,
-in rows that keep 1.08 um clear of the banks. The 0.756 um gaps between the banks
-of a column hold no cells, rows or signal wires; the block's M7 straps and its M8
-and M9 mesh pass over them, and the banks' own edge shapes reach 0.023 um into
-them from either side.
+The spine spans x = 85.968 to 112.050 um. Standard cells sit in the spine only,
+in rows that keep 1.08 um clear of the banks. The 0.228 um gaps between the
+banks of a column hold no cells or rows; the block's M7 straps and its M8 and M9
+mesh pass over them, and the banks' own edge shapes reach 0.023 um into them
+from either side, which leaves 0.182 um between them.
 
 3 Pins and Layers
 =================
@@ -79,7 +87,7 @@ them from either side.
 3.1 Block Pins
 --------------
 
-Every signal pin lies within the spine, from x = 89.924 to 115.006 um (0.5 um
+Every signal pin lies within the spine, from x = 86.468 to 111.550 um (0.5 um
 from the banks), because the banks block M1 to M6 and the block has no
 horizontal signal layer above them. Requests and predictions face the fetch unit
 on the north edge, and updates, status, clocks and reset face branch resolution
@@ -87,22 +95,22 @@ on the south edge. Each chain's scan_in and scan_out bits stand on the edge of
 the half where the chain lies (Tobago-BPU interface document, section 1.1):
 bits 0 to 18, 38 to 56 and 88 to 99 north, the rest south, with scan_en,
 scan_clk and test_mode south. In release 1.1 every test port stood on the south
-edge. The pin counts of the block's abstract of run 21 are given below.
+edge. The pin counts of the block's abstract of run 24 are given below.
 
 =====  ==============================================  =====  =====  =====
 Edge   Ports                                           M5     M7     Pins
 =====  ==============================================  =====  =====  =====
-north  req_valid, req_ready, req_addr_0, req_addr_1,   232    175    407
+north  req_valid, req_ready, req_addr_0, req_addr_1,   226    181    407
        pred_valid, pred_taken_*, pred_hit_*,
        pred_meta_*, scan_in and scan_out of the
        north chains
-south  upd_valid, upd_ready, upd_data, status_valid,   169    131    300
+south  upd_valid, upd_ready, upd_data, status_valid,   172    128    300
        status_data, clk, scan_clk, rst_n, test_mode,
        scan_en, scan_in and scan_out of the south
        chains
 =====  ==============================================  =====  =====  =====
 
-The supply pins are the block's M9 straps (VDD 32 shapes, VSS 32 shapes), 1.6 um
+The supply pins are the block's M9 straps (VDD 31 shapes, VSS 31 shapes), 1.6 um
 wide in VDD and VSS pairs at a pitch of 6.4 um, over the full height of the block.
 The abstract also shows short VDD and VSS shapes on M8 at the east and west
 edges, where the top's straps end.
@@ -115,20 +123,20 @@ budgets of section 4 leave the outside little time for wire.
 -------------
 
 A bank has every signal pin on its port edge, which is the east edge as drawn
-(x = 89.38 um) and faces the spine in both orientations. The lookup and response
+(x = 85.968 um) and faces the spine in both orientations. The lookup and response
 ports take the north half of that edge, toward the fetch unit, and the rest take
-the south half. The pin counts of the bank's abstract of runs 13 and 15 are
-given below.
+the south half. The pin counts of the bank's abstract of run 24 are given
+below.
 
 ======  =======================================================  =====  =====  =====
 Half    Ports                                                    M4     M6     Pins
 ======  =======================================================  =====  =====  =====
-north   lookup_*, response_*                                     146    90     236
-south   update_*, credit_*, bist_*, clk, sync_rst_n, test_mode,  113    53     166
+north   lookup_*, response_*                                     152    84     236
+south   update_*, credit_*, bist_*, clk, sync_rst_n, test_mode,  102    64     166
         scan_en, scan_in, scan_out
 ======  =======================================================  =====  =====  =====
 
-A bank's supply pins are its M6 straps, 25 each of VDD and VSS (75 shapes each
+A bank's supply pins are its M6 straps, 24 each of VDD and VSS (72 shapes each
 in the abstract), which cross the whole bank, over the macros too.
 
 3.3 Layers
@@ -233,31 +241,55 @@ from a spine whose busiest band is at their northern end.
 
 The worst slack of each level's sign-off run and of the flat timing script is
 given below. BIST gives the functional figures, except for the bank's setup
-slack, which is +93.4 ps in BIST. The setup slack in shift is above 5.4 ns at
+slack, which is +70.9 ps in BIST. The setup slack in shift is above 5.3 ns at
 every level.
 
 ================================  ==========  ==========  ==========  ==========
 Timing                            Setup, SS   Hold, SS    Hold, FF    Hold, FF
                                   func        func        func        shift
 ================================  ==========  ==========  ==========  ==========
-bank, run 21 (estimate)           +90.5 ps    +25.2 ps    +11.0 ps    +11.0 ps
-top, run 21                       +38.7 ps    +54.0 ps    +29.2 ps    +28.0 ps
-flat, run 21 (estimate)           +59.5 ps    +25.6 ps    +11.7 ps    +11.7 ps
+bank, run 24 (estimate)           +70.4 ps    +27.9 ps    +13.4 ps    +13.4 ps
+top, run 24                       +66.3 ps    +37.9 ps    +17.5 ps    +17.5 ps
+flat, run 24 (estimate)           +48.3 ps    +26.9 ps    +12.6 ps    +12.6 ps
 ================================  ==========  ==========  ==========  ==========
 
 The bank's rows and the flat ones count the SRAMs' clock pins, so they are
-estimates. The bank's worst setup path ends at an SRAM's write data pin, and
-its worst hold path is a scan connection in the write-back buffer
-(u_buffer.older to u_buffer.g_entry[5].row_q), which is also the flat worst
-hold path, in u_bank_2. The worst setup path of the top and of the flat script
-is rst_n into the reset synchronizer, which set_max_delay bounds to one period
-(in run 19 it was upd_data[51] to the update ready register). The top's worst
-hold path at FF runs from upd_data[96] into its port register at the south end
-of the spine, whose clock arrives about 30 ps after the mean arrival that the
-port delays count from; the repair at global route holds such paths to 40 ps,
-and detailed routing takes up to 13 ps of it (run record 20). In run 13 the
-top's worst hold slack was +3.1 ps, and the flat script's -1.3 ps in func and
--2.6 ps in shift, at FF.
+estimates. The bank's worst setup path ends at an SRAM's pins, both alone and
+flat, and its worst hold path is a scan connection in the write-back buffer
+(u_buffer.g_slot[4].clean_row to u_buffer.g_entry[0].row_q), which is also
+the flat worst hold path, in u_bank_0. The bank's setup slack fell from
++90.5 ps in release 1.2: its routes across the macro columns are fuller on the
+smaller outline (run record 22). The top's worst setup path is rst_n into
+the reset synchronizer, which set_max_delay bounds to one period, and its worst
+hold path a scan link between two registers of u_select. Flat, the worst path from the block's inputs has +20.1 ps of
+hold slack at FF (+18.8 ps in shift), and the worst path across each bank
+boundary has at least +34.0 ps.
+
+Hold is repaired by class of path (run record 22). Inside the spine, to the
+banks and on the scan links the repair at global route aims at 20 ps, because
+detailed routing took at most 17 ps from such a path near the margin. Paths
+from the block's inputs get 10 ps more, for flat timing, which counts the
+port delays from the mean arrival of every register. Both levels read their
+constraints once the parasitics are estimated, so that the port delays count
+from a register of the estimated tree. The hold buffers of each level by class
+of path are given below (make report-hold, build of run 24, release 1.2 in
+brackets).
+
+=====================  ================  ================
+Class                  Bank              Spine
+=====================  ================  ================
+block input ports      747 (985)         874 (944)
+bank boundaries        n/a               52 (247)
+scan shift             713 (702)         1,699 (5,938)
+functional             71 (41)           65 (1,819)
+all                    1,531 (1,728)     2,690 (8,948)
+standard cells         27,665 (27,979)   21,794 (27,919)
+=====================  ================  ================
+
+Standard cells count no taps or fillers. The spine's buffers on input paths
+carry the 10 ps of flat margin and the input buffer's share of the path,
+about four cells an input. In release 1.2 the repair ran to 40 ps on every
+path and padded ends that met that margin narrowly.
 
 5 Clocking
 ==========
@@ -313,43 +345,47 @@ buffers against 301, run record 20).
 
 Timed flat, with the final netlists and parasitics of both levels, the port
 registers of each bank instance and of the spine see the insertion delay and
-skew given below (make report-clocks, on the build of run 21). Arrival is the
+skew given below (make report-clocks, on the build of run 23). Arrival is the
 rising edge at each register's clock pin, counted from the block's clk pin
-(scan_clk in shift), without the 5% derates. A bank instance's port registers are the 308 flops of
-the first register stage behind its inputs and the last before its outputs. The
-spine's are traced in the same way from the block's ports (421 flops) and from
-the bank pins on the spine's side (534 flops). BIST gives the functional
-figures exactly, because both modes take clk through the same clock mux. The
-bank rows count the SRAMs' clock pins from their typical-only views and are
-estimates.
+(scan_clk in shift), without the 5% derates. A bank instance's port registers
+are the 308 flops of the first register stage behind its inputs and the last
+before its outputs. The spine's are traced in the same way from the block's
+ports (421 flops) and from the bank pins on the spine's side (534 flops). BIST
+gives the functional figures exactly, because both modes take clk through the
+same clock mux. The bank rows count the SRAMs' clock pins from their
+typical-only views and are estimates.
 
 =======================  ==========  ======  ======  ======  ======  ======  ======
 Port registers           Modes       SS min  SS max  SS      FF min  FF max  FF
                                      ps      ps      skew    ps      ps      skew
 =======================  ==========  ======  ======  ======  ======  ======  ======
-u_bank_0 (estimate)      func, bist  478.8   507.5   28.7    262.6   276.5   13.9
-u_bank_0 (estimate)      shift       478.7   507.4   28.7    262.1   276.0   13.9
-u_bank_1 (estimate)      func, bist  482.2   510.9   28.7    262.7   276.6   13.9
-u_bank_1 (estimate)      shift       482.0   510.7   28.7    262.2   276.1   13.9
-u_bank_2 (estimate)      func, bist  478.7   507.4   28.7    262.5   276.4   13.9
-u_bank_2 (estimate)      shift       478.6   507.3   28.7    262.0   275.9   13.9
-u_bank_3 (estimate)      func, bist  481.7   510.4   28.7    262.3   276.2   13.9
-u_bank_3 (estimate)      shift       481.6   510.3   28.7    261.8   275.7   13.9
-spine, block ports       func, bist  502.8   522.3   19.5    257.2   282.2   25.0
-spine, block ports       shift       502.7   522.2   19.5    256.7   281.6   25.0
-spine, toward the banks  func, bist  502.8   524.6   21.7    257.2   284.1   27.0
-spine, toward the banks  shift       502.7   524.4   21.7    256.7   283.6   27.0
-every group (estimate)   func, bist  478.7   524.6   45.8    257.2   284.1   27.0
-every group (estimate)   shift       478.6   524.4   45.8    256.7   283.6   27.0
+u_bank_0 (estimate)      func, bist  464.7   481.3   16.6    251.9   264.3   12.4
+u_bank_0 (estimate)      shift       466.1   482.7   16.6    252.2   264.6   12.4
+u_bank_1 (estimate)      func, bist  465.2   481.8   16.6    250.0   262.4   12.4
+u_bank_1 (estimate)      shift       466.6   483.2   16.6    250.3   262.7   12.4
+u_bank_2 (estimate)      func, bist  464.8   481.4   16.6    252.1   264.5   12.4
+u_bank_2 (estimate)      shift       466.2   482.8   16.6    252.4   264.8   12.4
+u_bank_3 (estimate)      func, bist  465.5   482.1   16.6    250.3   262.7   12.4
+u_bank_3 (estimate)      shift       466.9   483.5   16.6    250.5   262.9   12.4
+spine, block ports       func, bist  486.4   497.6   11.2    249.2   270.8   21.6
+spine, block ports       shift       487.8   499.0   11.2    249.5   271.1   21.6
+spine, toward the banks  func, bist  483.8   498.8   15.0    249.2   270.7   21.5
+spine, toward the banks  shift       485.2   500.2   15.0    249.5   271.0   21.5
+every group (estimate)   func, bist  464.7   498.8   34.1    249.2   270.8   21.6
+every group (estimate)   shift       466.1   500.2   34.1    249.5   271.1   21.6
 =======================  ==========  ======  ======  ======  ======  ======  ======
 
-Every bank instance sees the same skew, 28.7 ps at SS and 13.9 ps at FF, from
-its own tree. Their mean arrivals differ by up to 3.5 ps at SS (u_bank_1 latest,
-u_bank_2 earliest) and 0.4 ps at FF. The spread over every group, 45.8 ps at
-SS, bounds the nominal skew of any path across a bank boundary. The spine's
-port registers spread over 25.0 ps at FF, against 6.0 ps in release 1.1: the
-update port registers at the south end are clocked late, which sets the top's
-worst hold path (section 4.3).
+Every bank instance sees the same skew, 16.6 ps at SS and 12.4 ps at FF (28.7
+and 13.9 ps in release 1.2), from its own tree. Their mean arrivals differ by
+up to 0.8 ps at SS and 2.1 ps at FF. The spread over every group, 34.1 ps at
+SS (45.8 ps in release 1.2), bounds the nominal skew of any path across a bank
+boundary. The spine's port registers spread over 21.6 ps at FF, between the
+update port registers at the south end, clocked 5 ps before the spine's mean
+(250.1 against 255.4 ps), and the request port registers at the north end,
+6 ps after it (261.6 ps). Release 1.2 described the update port registers as
+clocked 30 ps late. They were 6 ps early then too; the flow had chosen the
+port delays' reference register before any parasitics, and the 30 ps were
+that register's error and the derates (run record 22).
 
 The budgets of section 4 count from the mean arrival at the port registers, so
 the core's registers on these interfaces should see their clock edge when the
@@ -359,7 +395,7 @@ clk pin (run 21).
 5.3 SLVT Share
 --------------
 
-The SLVT share of the standard cells in the final netlists of run 21 is given
+The SLVT share of the standard cells in the final netlists of run 23 is given
 below, counted by the same script with the Liberty areas. The bank is one
 instance, and the top holds the spine and four banks. Taps and fillers are not
 counted.
@@ -367,16 +403,15 @@ counted.
 =====  =======  =====  =====  =========  ========  =====
 Level  Cells    SLVT   Share  Area um2   SLVT um2  Share
 =====  =======  =====  =====  =========  ========  =====
-bank   27,979   783    2.8%   4,056.1    88.5      2.2%
-spine  27,919   43     0.2%   3,759.6    4.9       0.1%
-top    139,835  3,175  2.3%   19,983.9   359.1     1.8%
+bank   27,665   471    1.7%   3,996.9    48.5      1.2%
+spine  21,794   38     0.2%   3,267.2    4.0       0.1%
+top    132,454  1,922  1.5%   19,254.9   198.0     1.0%
 =====  =======  =====  =====  =========  ========  =====
 
-Every level is far inside the specification's 25%. The spine's cells grew by
-1,657 over release 1.1 (26,262), most of them hold buffers from the repair to
-40 ps (section 4.3). The floorplan check counts SLVT at detailed placement,
-before the clock tree and the repairs, where the share is higher (17.1% in the
-bank and 5.5% in the spine in run 21).
+Every level is far inside the specification's 25%. The spine holds 6,125
+cells fewer than in release 1.2 (27,919), nearly all of them hold buffers
+(section 4.3). The floorplan check counts SLVT at detailed placement, before
+the clock tree and the repairs, where the share is higher.
 
 6 Reset
 =======
@@ -419,28 +454,29 @@ straps over the whole block, which join the banks' M6 straps through vias. A
 bank is fed over its own M6 straps. The specification's limit of 3% static IR
 drop per rail is shared between the levels, because their drops add, and the
 drop of the core's own grid above M9 is outside both shares. The shares and the
-drops of run 21 are given below. They rest on the given SRAM power and are
-estimates. The narrower spine of release 1.2 carries fewer M5 and M6 straps, the
-smaller block has 32 M9 straps of each rail (32 and 33 before), and the top's
-worst drop went from 1.02% (run 19) to 1.03%, about half its share.
+drops of run 24 are given below. They rest on the given SRAM power and are
+estimates. The smaller block of release 1.3 keeps the spine's grid, and the
+top's worst drop went from 1.03% (run 21) to 0.95%.
 
 =====  =====  ========================  ========================
 Level  Share  VDD drop (estimate)       VSS drop (estimate)
 =====  =====  ========================  ========================
-top    2%     1.01% (7.08 mV)           1.03% (7.22 mV)
-bank   1%     0.38% (2.69 mV)           0.41% (2.85 mV)
+top    2%     0.95% (6.63 mV)           0.83% (5.83 mV)
+bank   1%     0.37% (2.60 mV)           0.50% (3.52 mV)
 =====  =====  ========================  ========================
 
-Added per rail, the two levels read 1.39% on VDD and 1.44% on VSS against 3%
-(run 21, estimate). Each sum adds the worst point of each level, so it bounds
-the combined drop from above. The top's worst VDD point lies in u_bank_0 at
-(83.5, 199.1) um and its worst VSS point in u_bank_3 at (121.4, 66.0) um. The
-bank's worst points on both rails lie at the clock buffer clkbuf_leaf_0_clk.
+Added per rail, the two levels read 1.32% on VDD and 1.33% on VSS against 3%
+(run 24, estimate). Each sum adds the worst point of each level, so it bounds
+the combined drop from above. The top's worst VDD point lies in u_bank_2 at
+(117.6, 195.2) um and its worst VSS point in u_bank_1 at (80.4, 64.8) um. The
+bank's worst VDD point lies at an input buffer near its north-east corner
+(85.7, 128.3) um and its worst VSS point at the north end of the channel beside
+T1 (18.6, 127.4) um.
 
 7.2 Power Figures
 -----------------
 
-The power of run 21 comes from the activity of the testbench's sustained
+The power of run 24 comes from the activity of the testbench's sustained
 workload (+test=workload, 4,701 ns of clk at 1,176 ps, 2.000 predictions per
 cycle and 0.833 updates per cycle) at TT in func mode, without glitch power. The
 macro power rests on the given SRAM power and the SRAM models' typical-only
@@ -449,16 +485,17 @@ views, so every figure below is an estimate.
 ==========================  ======================  ==========================
 Part                        Power (estimate)        Notes
 ==========================  ======================  ==========================
-one bank, total             48.4 mW                 bank run
+one bank, total             48.3 mW                 bank run
 one bank, macros            42.9 mW                 seven macros
 one bank, clock network     1.2 mW
-one bank, other logic       4.2 mW                  sequential and combinational
-spine                       9.1 mW                  top run, block less four banks
-block, total                202.5 mW                spine and four banks
+one bank, other logic       4.1 mW                  sequential and combinational
+spine                       8.3 mW                  top run, block less four banks
+block, total                201.4 mW                spine and four banks
 ==========================  ======================  ==========================
 
-The block used 952.1 nJ over the workload, and one bank 227.4 nJ (run 21,
-estimate). In run 15 the block took 202.3 mW.
+The block used 946.6 nJ over the workload, and one bank 226.9 nJ (run 24,
+estimate). In run 21 the block took 202.5 mW; the spine's hold buffers that
+release 1.3 removed account for most of the difference.
 
 8 Memory BIST and Status
 ========================
@@ -567,38 +604,39 @@ MANIFEST                                       commit, run and SHA-256 checksum 
 =============================================  =========================================================
 
 The MANIFEST names the commit that the views were built from, marked when the
-checkout had local changes, and the run given in HANDOFF_RUN. Run 21 built the
-views from commit 6473282 (release 1.2). Every bank view of run 21 (GDS, LEF,
-Liberty and SPEF at three corners, netlist) has the checksum of release 1.1,
-as a build of commit 7130229 gave them (run record 21); the block's views are
-new. The netlists leave out taps and fillers.
+checkout had local changes, and the run given in HANDOFF_RUN. Run 24 built the
+views from commit 63e2899 (release 1.3); their checksums are listed in run
+record 23, and every view of both levels is new, since the bank's outline
+changed. The netlists leave out taps and fillers.
 
 The SPEF files of the three corners hold the same extraction, because the
 platform has one set of extraction rules, so the corners differ in cell delay
-alone. In run 19 the top's three SPEF files differed from each other only in
-the last digit of a few coupling capacitances; run 21's were not compared.
-Both levels' timing
-models are written with test_mode at 0, so they serve func and bist, and the
-block's model takes the bank's model of the same corner. Shift, at 10 ns, is
-timed through them too and checked flat by the project's script (run 21,
-section 4.3). Every timing model rests on the SRAMs' typical-only views, which
-the constraints derate by 10%, so the timing models of both levels are
-estimates.
+alone. Each level's timing model of a corner is written in a session that
+loads that corner alone, since with several corners loaded the fast model took
+the slow clock-to-output. Both levels' timing models are written with
+test_mode at 0, so they serve func and bist, and the block's model takes the
+bank's model of the same corner. Shift, at 10 ns, is timed through them too
+and checked flat by the project's script (run 24, section 4.3). Every timing
+model rests on the SRAMs' typical-only views, which the constraints derate by
+10%, so the timing models of both levels are estimates.
 
 12 Sign-Off Status and Known Weaknesses
 =======================================
 
-The block is signed off at release 1.2. The results of run 21, make signoff
-from a clean checkout of commit 6473282, are given below at each level. The run
-was made with --record, so the sign-off command wrote 16 figures of the bank and
-17 of the top to runs/signoff.csv, and later runs are compared with that file.
-The top's die area is 54,390 um2 against the specification's 54,400 um2.
+The block is signed off at release 1.3. The results of run 24, make signoff
+from a clean checkout of commit 63e2899 with the sign-off's release bars
+(--release), are given below at each level. The sign-off command refuses
+--record and --release in one run, so run 23, on commit 6093ed8 with the same
+build inputs, wrote the 16 figures of the bank and 17 of the top to
+runs/signoff.csv first, and run 24 compared its own with them. The bank's die
+area is 11,188 um2 against the specification's 11,250 um2, and the top's
+51,594 um2 against 51,800 um2.
 
 =============  ============  ======  ==========================================
 Level          Verdict       Passed  Open or failed
 =============  ============  ======  ==========================================
-tobago_bank    SIGNOFF PASS  28      none
-tobago_bpu     SIGNOFF PASS  29      none
+tobago_bank    SIGNOFF PASS  29      none
+tobago_bpu     SIGNOFF PASS  30      none
 own checks     pass          7       none
 =============  ============  ======  ==========================================
 
@@ -606,10 +644,16 @@ The own checks are scan shift, the four-state reset check, flat timing at both
 corners, BIST through every partition, capture through every collar, and the
 floorplan and scan rules at both levels, all on the final netlists. The top's
 check of its hardened bank passed, because the bank's run gave PASS. Flat
-timing gave +11.7 ps of hold slack at FF in every mode and +59.5 ps of setup
-slack at SS (section 4.3, estimates). The sign-off's pending list holds no
-item. The known weaknesses are listed below.
+timing gave +12.6 ps of hold slack at FF in every mode and +48.3 ps of setup
+slack at SS (section 4.3, estimates). The sign-off samples DRC windows, 36 of
+the bank's 126 and 108 of the top's 540; the draws with seeds 1 to 4 at each
+level are listed in run record 23. The sign-off's pending list holds no item.
+The known weaknesses are listed below.
 
+- The bank's setup slack is +70.4 ps, against +90.5 ps in releases 1.1 and
+  1.2. On the smaller outline the routes that cross the macro columns fill
+  M6 over the middle column to 97.2% at global route (91.1% before), so the
+  shorter wires gave no margin back (run record 22).
 - The mutant checks caught 28 of 30 and 17 of 20 mutants in the bank (93.3%
   and 85%, against 85% and 70%) and 28 of 30 and 19 of 20 at the top (93.3%
   and 95%). The bank's survivors are a reset term of the flush that the reset
@@ -618,7 +662,7 @@ item. The known weaknesses are listed below.
   the clear term of a lookup read from memory, which no port can see, because
   a flush and a lookup never meet outside the first reset cycle, an inverted
   age bit between two buffer entries, and a miss count whose inverted bit still
-  reaches 7 at the eighth miss (run records 16, 19 and 21).
+  reaches 7 at the eighth miss (run records 16, 19, 21 and 23).
 - The testbench does not see a macro that holds its clean rows while the
   queue head does not need it, which costs lookups but no result, nor a
   drain-row bit stuck at the value that the buffer run's rows give that bit.

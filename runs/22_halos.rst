@@ -62,14 +62,14 @@ and M4 cross a column (report-halo, section 4.1). The table gives the
 global-route use of the middle column (T4 to T6), which every route from the
 west channel to the east crosses.
 
-=========================  ==============  ==============  ==============
-Strip of the middle column M2              M4              M6
-=========================  ==============  ==============  ==============
-south end (2.16 um)        49.2%           49.8%           78.1%
-gaps (0.96 um each)        98.6%, 99.8%    90.3%, 97.4%    94.4%, 95.9%
-north end (2.22 um)        69.1%           70.1%           77.7%
-over the macros            blocked         blocked         91.1%
-=========================  ==============  ==============  ==============
+===========================  ==============  ==============  ==============
+Strip of the middle column   M2              M4              M6
+===========================  ==============  ==============  ==============
+south end (2.16 um)          49.2%           49.8%           78.1%
+gaps (0.96 um each)          98.6%, 99.8%    90.3%, 97.4%    94.4%, 95.9%
+north end (2.22 um)          69.1%           70.1%           77.7%
+over the macros              blocked         blocked         91.1%
+===========================  ==============  ==============  ==============
 
 The column at the bank's west edge has no channel beyond it and carries M6 at
 44.4% over its macros; over T0 M6 ran at 89.2%.

@@ -57,6 +57,12 @@ b0f059a+  top      routed, sign-off      +38.9 ps    +38.9 ps   0          +20.0
 7e22ff2+  top      routed (T2)           +22.0 ps    +22.0 ps   0          +14.9     0         0      3,285.0     22
 7e22ff2+  top      routed (T3)           +71.8 ps    +71.8 ps   0          +17.8     0         0      3,267.2     22
 7e22ff2+  top      routed, sign-off      +66.3 ps    +66.3 ps   0          +17.5     0         0      3,267.2     22
+6093ed8   bank     routed, sign-off      +70.4 ps    +70.9 ps   0          +13.4     0         0      3,996.9     23
+6093ed8   top      routed, sign-off      +66.3 ps    +66.3 ps   0          +17.5     0         0      3,267.2     23
+6093ed8   both     flat, own script      +48.3 ps    +48.3 ps   0          +12.6     n/a       n/a    n/a         23
+63e2899   bank     routed, sign-off      +70.4 ps    +70.9 ps   0          +13.4     0         0      3,996.9     23
+63e2899   top      routed, sign-off      +66.3 ps    +66.3 ps   0          +17.5     0         0      3,267.2     23
+63e2899   both     flat, own script      +48.3 ps    +48.3 ps   0          +12.6     n/a       n/a    n/a         23
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
 
 b0f059a+ is trial A of run 20: the outline, pins and checks of 6473282 with the

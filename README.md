@@ -13,95 +13,110 @@ each) and a spine at the top (`tobago_bpu`), with 28 SRAMs in all.
 
 ## Targets and results
 
-The table gives the specification's targets against the figures of run 21,
-`make signoff` from a clean checkout of commit 6473282, release 1.2 (record
-`runs/21_release.rst`). Figures that rest on the SRAM models (typical-only
-views, and the SRAM power that the requirements give) are estimates.
+The table gives the specification's targets against the figures of run 24,
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 63e2899,
+release 1.3 (record `runs/23_release.rst`). Figures that rest on the SRAM
+models (typical-only views, and the SRAM power that the requirements give) are
+estimates.
 
-| Target | Limit | Measured (run 21) | Where measured |
+| Target | Limit | Measured (run 24) | Where measured |
 |---|---|---|---|
 | Predictions per cycle, sustained workload | at least 2.0 | 2.000 | bench, workload run |
 | Updates accepted per cycle, same workload | at least 0.75 | 0.833 | bench, workload run |
 | Registered address to registered prediction | at most 6 cycles | 6 | bench, workload run |
 | BIST, March C- on all 28 macros | at most 3,500 cycles | 2,576 (RTL), 2,571 to 2,576 (final netlists) | bench, bist run; check-bist-gate |
-| Setup slack at SS 0.63 V 100 C, 5% OCV, every mode | at least 0 | bank +90.5 ps, top +38.7 ps, flat +59.5 ps | sign-off at both levels, flat script |
-| Hold slack at FF and SS | at least 0 | bank +11.0 ps, top +28.0 ps, flat +11.7 ps | sign-off at both levels, flat script |
-| Outline | 11,831 um2 bank, 54,400 um2 top | 89.424 x 132.300 um (11,831 um2), 204.930 x 265.410 um (54,390 um2) | sign-off goals (die area) |
-| Starting utilization of the banks | 56% (floorplan check: plus or minus 2 points) | 57.7% | floorplan report of the bank |
-| Plain channels between partitions | at most 10 um | 0.756 um between the banks of a column | floorplan check |
-| SLVT share of cells (final netlists) | at most 25% | 2.8% bank, 0.2% spine | report-clocks |
-| Static IR drop (estimate) | 1% bank, 2% top | 0.41% bank, 1.03% top | sign-off at both levels |
-| Power in the workload (estimate) | none | 48.4 mW a bank, 202.5 mW the block | sign-off at both levels |
+| Setup slack at SS 0.63 V 100 C, 5% OCV, every mode | at least 0 | bank +70.4 ps, top +66.3 ps, flat +48.3 ps | sign-off at both levels, flat script |
+| Hold slack at FF and SS | at least 0 | bank +13.4 ps, top +17.5 ps, flat +12.6 ps | sign-off at both levels, flat script |
+| Outline | 11,250 um2 bank, 51,800 um2 top | 85.968 x 130.140 um (11,188 um2), 198.018 x 260.550 um (51,594 um2) | sign-off goals (die area) |
+| Starting utilization of the banks | 56% (floorplan check: plus or minus 2 points) | 56.2% | floorplan report of the bank |
+| Plain channels between partitions | at most 10 um | 0.228 um between the banks of a column | floorplan check |
+| SLVT share of cells (final netlists) | at most 25% | 1.7% bank, 0.2% spine | report-clocks |
+| Static IR drop (estimate) | 1% bank, 2% top | 0.50% bank, 0.95% top | sign-off at both levels |
+| Power in the workload (estimate) | none | 48.3 mW a bank, 201.4 mW the block | sign-off at both levels |
 | Scan chains | at most 200 flops, none across a partition | 19 of 174 to 175 per bank, 24 of 172 to 173 in the spine, 100 at the top | check-scan |
 | Synthesized cells (estimates 22,000 a bank, 14,000 spine) | ceiling 44,000 and 28,000 | 21,440 a bank, 15,184 spine | sign-off size check |
+| Spine cells after routing (release 1.3) | at most 24,000 | 21,794 (2,690 hold buffers) | sign-off, report-hold |
 
 ## Status
 
-Both levels are signed off at release 1.2. Run 21, `make signoff` from a clean
-checkout of commit 6473282, gave SIGNOFF PASS at tobago_bank and at tobago_bpu,
-with the top's die at 54,390 um2 against the specification's 54,400 um2, and
-every own check passed. The pending list (`signoff/pending`) holds no item.
+Both levels are signed off at release 1.3. Run 24, `make signoff` with the
+sign-off's release bars from a clean checkout of commit 63e2899, gave SIGNOFF
+PASS at tobago_bank and at tobago_bpu, with the bank's die at 11,188 um2
+against the specification's 11,250 um2 and the top's at 51,594 um2 against
+51,800 um2, and every own check passed. The sign-off command refuses
+`--record` and `--release` in one run, so run 23 wrote the record
+(`runs/signoff.csv`) on commit 6093ed8 first, with the same build inputs. The
+pending list (`signoff/pending`) holds no item.
 
-Release 1.2 reduced the top only (run records 20 and 21). A measurement of
-release 1.1 (`make report-outline`) showed the 8.05 um channel between the banks
-of a column holding no cell and no wire that needed it, and the 30 um spine's
-vertical layers at 39% of their free tracks, up to 72% in its busiest band. The
-banks of a column now stand 0.756 um apart and the spine is 26.082 um wide, the
-widest in whole sites within the limit. The scan ports of the chains in the
-north half moved to the north edge, which took 100 long scan nets out of the
-spine's middle, and the pins may use the spine to 0.5 um from the banks. The
-hold repair at global route went from 30 to 40 ps, because detailed routing now
-takes up to 13 ps from the update inputs' hold paths. The global route has no
-overflow (43% of the free tracks of M3, M5 and M7 in the spine, at most 80% in a
-band), and the top's setup slack rose from +33.2 to +38.7 ps, its hold slack
-from +24.5 to +28.0 ps, the flat setup slack from +39.7 to +59.5 ps, with flat
-hold at +11.7 ps as before, and the top's IR drop is 1.03% against its 2%
-share (1.02% before). The bank, its views, the RTL and the testbench are those
-of release 1.1: the bank's nine hand-off views carry release 1.1's checksums.
+Release 1.3 cut the bank's macro halos to what each side was measured to need
+(run record 22, `make report-halo`): 1.08 um on the pin side, 0.216 um on the
+other sides that face cells, and 1.056 um at the columns' ends, whose M2 and M4
+tracks carry the routes that cross a column (with none there, M6 over the
+middle column filled to 100%). The bank shrank from 11,831 to 11,188 um2 at
+56.2% starting utilization, and the top, with the banks of a column 0.228 um
+apart and its 26.082 um spine, from 54,390 to 51,594 um2. The spine's width is
+set by its busiest band; a trial at 24.516 um filled edges there and deepened
+the clock tree.
 
-Earlier, run 17 signed off the bank but the top failed its electrical check on
-the scan enable tree, which a last electrical repair in the flow's own mode
-fixed (96d4a5b, run record 17). The workload's last claim (1.999 predictions
-per cycle in run 15) was removed by holding the newer clean row while a queue
-head waits (fbf3873, a12542c, run record 16); over workload seeds 61 to 300 one
-claim remains, at a loop's start while T6's history fills, which the
-specification's claim bound covers.
+The spine's hold buffers fell from 8,948 to 2,690 and its cells after routing
+from 27,919 to 21,794. The cause of the 40 ps margin was in the flow: it read
+the constraints before any parasitics, so the register that the port delays
+count from was chosen on bare cell delays and, with wires, was clocked 18 ps
+after the mean. The repair then saw 42 ps of hold on input paths that sign-off
+timed at 25 ps. The update port registers were never late; they are clocked
+5 ps before the spine's mean. Both levels now read their constraints after the
+parasitics, and the top repairs hold by class of path from the slack that
+detailed routing was measured to take (`make report-hold`): 20 ps inside the
+spine, 10 ps more on input paths for flat timing, and no padding of ends that
+meet the margin.
+
+The bank's setup slack fell from +90.5 to +70.4 ps, because the routes that
+cross its macro columns are fuller on the smaller outline; its hold slack rose
+from +11.0 to +13.4 ps and its IR drop is 0.50% against its 1% share. The
+top's setup slack rose from +38.7 to +66.3 ps, its hold slack is +17.5 ps
+(+28.0 ps with the 40 ps margin), and its IR drop 0.95% against its 2% share.
 
 The RTL was frozen at commit bef0e17. Later RTL changes carry their reasons:
 the spine's credit and response assertions, armed once a reset has been seen
 (b3157b9), the write-back buffer's oldest-first drain order (04addab, run
-record 14), and the held clean rows (fbf3873 and a12542c, run record 16).
+record 14), and the held clean rows (fbf3873 and a12542c, run record 16). The
+RTL and the testbench did not change in release 1.3.
 
 ## Closed and open
 
-Closed (figures from run 21, commit 6473282):
+Closed (figures from run 24, commit 63e2899):
 - Specification, interface, integration notes and the plan's review with
   eleven cases (`doc/`), each case naming the run that covers it; reference
   model and self-checking testbench of twelve runs.
 - RTL of both levels at full size: 21,440 cells a bank and 15,184 in the
   spine after synthesis, with the 28 SRAMs.
-- Both levels from RTL to GDS on fixed outlines (89.424 x 132.300 um and, from
-  release 1.2, 204.930 x 265.410 um), routed with no violation, with the
+- Both levels from RTL to GDS on fixed outlines (from release 1.3, 85.968 x
+  130.140 um and 198.018 x 260.550 um), routed with no violation, with the
   hand-off views of both levels (`make handoff`, with a manifest naming the
   commit and the run).
-- Sign-off: SIGNOFF PASS at tobago_bank (28 checks passed) and at tobago_bpu
-  (29 passed, die area 54,390 um2 of at most 54,400) in run 21, `make signoff`
-  from a clean checkout, with every own check passed (scan shift through every
-  chain, four-state reset, flat timing in func, bist and shift at SS and FF
-  with the worst path across each bank boundary, BIST and capture on the final
-  netlists, floorplan and scan rules with the new gaps, spine and pin halves).
-  Mutants caught: bank 28 of 30 and 17 of 20, top 28 of 30 and 19 of 20.
+- Sign-off: SIGNOFF PASS at tobago_bank (29 checks passed) and at tobago_bpu
+  (30 passed) in run 24 with the release bars, the record check among them,
+  `make signoff` from a clean checkout, with every own check
+  passed (scan shift through every chain, four-state reset, flat timing in
+  func, bist and shift at SS and FF with the worst path across each bank
+  boundary and from the block's inputs, BIST and capture on the final
+  netlists, floorplan and scan rules with the halos by side). Mutants caught:
+  bank 28 of 30 and 17 of 20, top 28 of 30 and 19 of 20. DRC draws with seeds
+  1 to 4 at each level are listed in run record 23.
 - The own checks listed above, each seen to fail on a planted bad input
-  (`make check-own-faults check-floorplan-faults`, on the build of run 21),
-  with a new fault for a test port on the wrong edge.
+  (`make check-own-faults check-floorplan-faults`, on the build of run 23).
 - Clock insertion and skew at the port registers of each bank instance and of
-  the spine, and the SLVT share (`make report-clocks`, on the build of run 21).
-- The outline measurement of release 1.1 and of release 1.2
-  (`make report-outline`, maps `runs/20_usage_1_1.png` and `runs/21_usage.png`).
+  the spine, and the SLVT share (`make report-clocks`, on the build of run 23).
+- The measurements of the macro sides (`make report-halo`), of hold repair by
+  class (`make report-hold`) and of the top's outline (`make report-outline`),
+  on release 1.2 and on release 1.3.
 
 Open:
 - No item is open in the sign-off's pending list.
 - Known weaknesses:
+  - The bank's setup slack (+70.4 ps) is 20 ps below that of releases 1.1 and
+    1.2: the smaller outline fills the routes across the macro columns (M6
+    over the middle column at 97.2% at global route, run record 22).
   - A claim at a loop's start remains possible while the history of T5 or T6
     fills (one of 240 workload seeds from 61 to 300, run record 16).
   - A one-request loop with repairs inside it accepts 0.711 to 0.804 updates
@@ -126,17 +141,28 @@ Open:
   - The SRAM models have typical views only, so every SRAM-based figure is an
     estimate.
   - The floorplan check counts SLVT at detailed placement, where the final
-    netlists hold 2.8% in the bank.
+    netlists hold 1.7% in the bank.
   - The flat timing check reads the slow-corner SPEF at both corners. The
     platform's single set of extraction rules makes it differ from the fast
     one only in the last digit of a few coupling capacitances (run 19).
-  - The spine's port registers spread over 25 ps at FF (6 ps in release 1.1):
-    the update port registers at the south end are clocked about 30 ps after
-    the mean arrival that the port delays count from, which sets the top's
-    worst hold path and its 40 ps repair margin (run record 20).
-  - The outline measurement counts track blocking approximately (a track is
-    blocked where a supply wire or blockage comes within the layer's spacing
-    plus half its width).
+  - The outline and macro-side measurements count track blocking
+    approximately, and the global route's use counts a macro's blockage as
+    use over the macro on M2 to M4.
+  - The sign-off samples DRC windows; the four extra draws at each level cover
+    more of the die but not all of it (run record 23).
+
+## Release 1.3
+
+Release 1.3 is commit 63e2899 with its records, built and checked by run 24
+(`runs/23_release.rst`, which also holds run 23, the record run). Its bank is
+85.968 x 130.140 um (11,188 um2, from 11,831), with the macro halos by side,
+and its top 198.018 x 260.550 um (51,594 um2, from 54,390), with the banks of
+a column 0.228 um apart (specification, sections 12.1 and 12.2; run record 22).
+The spine holds 21,794 cells after routing. It hands off both levels' merged
+GDS, abstracts, Liberty at SS, TT and FF (estimates, over the SRAMs'
+typical-only views), final netlists, parasitics per corner and constraints per
+mode (`doc/integration.rst`, section 11), every view new. Both levels are
+signed off.
 
 ## Release 1.2
 
@@ -184,10 +210,12 @@ results go to `build/`.
 | `make bank` | the bank from RTL to GDS and its views for the top |
 | `make top` | the top from RTL to GDS, with the banks merged |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels, with a manifest, in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout, the sign-off command at each level, then the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both levels from a clean checkout, the sign-off command at each level, then the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars, in a run of its own) |
 | `make check-scan check-reset-x check-flat-timing check-bist-gate check-capture-gate` | the own checks on the routed netlists |
 | `make report-clocks` | clock insertion and skew at the port registers, and the SLVT share |
 | `make report-outline` | the top's global-route use per layer and along the spine with a map, pin room, row use and channel contents |
+| `make report-halo` | each side of the bank's macros: pins, routes off the pins, global-route use near the edges and across the columns, rows, taps, grid and spacing |
+| `make report-hold` | each level's hold buffers by class of path, and hold slack by class at global route and routed, with the loss between them |
 | `make check-own-faults check-floorplan-faults` | each own check seen to fail on a planted bad input |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
