@@ -18,13 +18,13 @@ and every field seen at them are given in the Tobago-BPU interface document, and
 its behaviour in the Tobago-BPU specification.
 
 Figures in this document name the run that measured them, as numbered in the
-runs folder. Run 21 is the latest whole sign-off run at both levels, made by
-make signoff from a clean checkout of commit 6473282 (release 1.2) with the
-figures recorded, and both levels are signed off. Release 1.2 changed the top's
-outline, pins and repair margins only: the bank's hand-off views of run 21
-carry the checksums of release 1.1 (run 19, commit ee796f9), and the RTL and
-testbench are those of release 1.1. Figures of the bank from earlier runs
-therefore hold unchanged.
+runs folder. Run 24 is the latest whole sign-off run at both levels, made by
+make signoff from a clean checkout of commit 63e2899 (release 1.3) with the
+sign-off's release bars, and both levels are signed off. Release 1.3 changed
+the bank's outline and halos, both levels' repairs and the top's outline; the
+RTL and testbench are those of release 1.1, so behavioural figures from
+earlier runs hold unchanged, and layout figures are those of run 24 or of its
+record run 23, whose build is the same.
 Figures that rest on the SRAM models, which have typical-only views, or on the
 SRAM power that the requirements give (4 mW per 256x64 macro, 2 mW per 256x32
 macro) are marked as estimates.
@@ -210,7 +210,7 @@ Inputs from the spine therefore arrive by 647 ps after the clock, and outputs
 leave the bank by 470 ps (40% of the period). At the top the spine's side of
 each boundary path is timed against the bank's timing model, and the project's
 flat timing script times both levels together, with the final netlists and
-parasitics of both. In run 21 it found no negative slack at either corner. The
+parasitics of both. In run 24 it found no negative slack at either corner. The
 worst path across each bank instance's boundary is given below, setup at SS and
 hold at FF. The bank's side of every path counts the SRAMs' clock pins from
 their typical-only views, so the figures are estimates.
@@ -219,10 +219,10 @@ their typical-only views, so the figures are estimates.
 Instance   Setup at SS          Hold at FF           Hold at FF
            func, bist           func, bist           shift
 =========  ===================  ===================  ===================
-u_bank_0   +155.5 ps            +96.8 ps             +58.2 ps
-u_bank_1   +94.8 ps             +63.4 ps             +40.1 ps
-u_bank_2   +222.8 ps            +96.5 ps             +58.8 ps
-u_bank_3   +111.6 ps            +75.4 ps             +37.6 ps
+u_bank_0   +255.4 ps            +53.5 ps             +53.5 ps
+u_bank_1   +202.2 ps            +43.9 ps             +42.9 ps
+u_bank_2   +270.2 ps            +52.5 ps             +52.5 ps
+u_bank_3   +157.7 ps            +40.8 ps             +34.0 ps
 =========  ===================  ===================  ===================
 
 Every setup path runs from the spine's bank steering register
@@ -230,11 +230,11 @@ Every setup path runs from the spine's bank steering register
 hold paths of u_bank_0 and u_bank_2 run from a bank's response counter to the
 return crossbar (u_return_xbar.block_counter), and those of u_bank_1 and
 u_bank_3 from a collar's BIST fail flag to the status register
-(u_config.status_data). In shift the worst hold paths run from scan_in into a
-bank's chains, and the setup slack of every boundary is above 5.4 ns. In run 19
-(release 1.1) the setup figures were +180.1 to +211.2 ps; the south banks' now
-read lower, since their lookup registers take the steering register's wire
-from a spine whose busiest band is at their northern end.
+(u_config.status_data). In shift the worst hold paths of u_bank_1 and u_bank_3
+run from scan_in into the bank's chains, and the setup slack of every boundary
+is above 5.3 ns. In run 21 (release 1.2) the setup figures were +94.8 to
++222.8 ps and the hold figures +37.6 to +96.8 ps; the hold repair of release
+1.3 no longer pads these paths past what they need.
 
 4.3 Timing Closure
 ------------------
@@ -324,24 +324,24 @@ The top's tree is balanced so that the banks' registers, counted through each
 bank's own latency, arrive close to the spine's. The mean clock arrival at the
 port registers, as the sign-off command measured it at each level, is given
 below. It counts from the clock pin of the level, and the figures are those of
-run 21 (release 1.1, run 19, in brackets).
+run 24 (release 1.2, run 21, in brackets).
 
 ==========================================  ===================  ===================  ===================
 Figure                                      SS                   TT                   FF
 ==========================================  ===================  ===================  ===================
-block, clk pin to port registers            512.2 ps (493.9)     355.3 ps (342.1)     266.5 ps (256.8)
-block, scan_clk pin to port registers       512.0 ps (493.6)     354.7 ps (341.5)     265.9 ps (256.2)
-bank, clk pin to port registers (estimate)  281.3 ps             202.9 ps             158.0 ps
+block, clk pin to port registers            488.5 ps (512.2)     342.1 ps (355.3)     259.2 ps (266.5)
+block, scan_clk pin to port registers       488.2 ps (512.0)     341.5 ps (354.7)     258.5 ps (265.9)
+bank, clk pin to port registers (estimate)  274.7 ps (281.3)     196.4 ps (202.9)     151.9 ps (158.0)
 ==========================================  ===================  ===================  ===================
 
-The largest distance of a port register's arrival from the mean is 14.5 ps at
-the top and 12.1 ps in the bank at SS, and 17.7 ps and 9.4 ps at FF, against
-the sign-off command's limit of 58.8 ps. The largest clock slew at a register is
-41.5 ps at the top and 27.2 ps in the bank, at TT. The bank's figures count the
-SRAMs' clock pins from their typical-only views and are estimates. The top's
-insertion delay grew by about 18 ps at SS over release 1.1: the spine's rows are
-fuller (section 2) and the tree has fewer, more heavily loaded leaves (251 tree
-buffers against 301, run record 20).
+The largest distance of a port register's arrival from the mean is 13.7 ps at
+the top and 17.0 ps in the bank at SS, and 15.7 ps and 10.9 ps at FF, against
+the sign-off command's limit of 58.8 ps. At every corner the top's farthest port
+register is update_valid's, clocked before the mean. The largest clock slew at
+a register is 38.0 ps at the top and 28.3 ps in the bank, at TT. The bank's
+figures count the SRAMs' clock pins from their typical-only views and are
+estimates. The top's insertion delay fell by about 24 ps at SS from release
+1.2, with 6,125 fewer cells in the spine's rows (57.1% used against 64.5%).
 
 Timed flat, with the final netlists and parasitics of both levels, the port
 registers of each bank instance and of the spine see the insertion delay and
@@ -389,8 +389,8 @@ that register's error and the derates (run record 22).
 
 The budgets of section 4 count from the mean arrival at the port registers, so
 the core's registers on these interfaces should see their clock edge when the
-block's port registers do, which is 512.2 ps at SS after the edge at the block's
-clk pin (run 21).
+block's port registers do, which is 488.5 ps at SS after the edge at the block's
+clk pin (run 24).
 
 5.3 SLVT Share
 --------------
@@ -534,7 +534,7 @@ ports, chain j of bank b is scan_in[19b+j] and scan_out[19b+j], and the spine's
 chains take bits 76 to 99. The ports of the chains of u_bank_0 and u_bank_2 and
 of the spine's chains 88 to 99 stand on the north edge, the rest on the south
 edge (section 3.1); the spine's chains with north ports hold the northern half
-of its flops. The chain lengths from the stitch reports of the layouts of run 21
+of its flops. The chain lengths from the stitch reports of the layouts of run 24
 are given below.
 
 ==============================  ========================  ======  ==============
@@ -542,8 +542,9 @@ Chains                          Ports                     Flops   Flops in all
 ==============================  ========================  ======  ==============
 bank b, chains 0, 10, 11        19b, 19b+10, 19b+11       175     525 per bank
 bank b, other chains            19b+1 to 19b+18           174     2,784 per bank
-spine                           76 to 92, 94, 95          173     3,287
-spine                           93, 96 to 99              172     860
+spine                           76 to 88, 90, 91, 93,     173     3,287
+                                95, 97, 98
+spine                           89, 92, 94, 96, 99        172     860
 block                           0 to 99                   n/a     17,383
 ==============================  ========================  ======  ==============
 
@@ -553,10 +554,10 @@ full load takes 175 cycles (1.75 us). In test mode every macro's read data is
 replaced by its collar's compactor word, so the logic around the macros is
 controllable and observable by scan (Tobago-BPU specification, section 9.3).
 Shift through all 100 chains of the block and the 19 of a bank was simulated on
-the final netlists (make check-scan, run 21), and the testbench's scan run
+the final netlists (make check-scan, run 24), and the testbench's scan run
 (+test=scan) checks the block's function in test mode. The testbench's capture
 run (+test=capture) checked 140 predictions through the compactors of all seven
-macros of every bank on the final netlists (make check-capture-gate, run 21). No
+macros of every bank on the final netlists (make check-capture-gate, run 24). No
 test patterns are delivered.
 
 10 Traffic Rules
