@@ -411,7 +411,8 @@ top    132,454  1,922  1.5%   19,254.9   198.0     1.0%
 Every level is far inside the specification's 25%. The spine holds 6,125
 cells fewer than in release 1.2 (27,919), nearly all of them hold buffers
 (section 4.3). The floorplan check counts SLVT at detailed placement, before
-the clock tree and the repairs, where the share is higher.
+the clock tree and the repairs, where the share is higher (15.0% in the bank
+and 4.8% in the spine on the build of run 23).
 
 6 Reset
 =======
