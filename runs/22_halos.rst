@@ -12,7 +12,7 @@ bank and from 54,400 to 51,800 um2 for the top. The RTL and the testbench do
 not change. This record gives the measurement of release 1.2, the choice of
 the bank's halos side by side and of the top's outline, the cause and repair
 of the spine's hold buffers, and the trials at global route and after routing.
-The release run of the chosen layout is run 23.
+The record and release runs of the chosen layout are runs 23 and 24.
 
 Measurement of release 1.2
 ==========================
@@ -107,7 +107,7 @@ they are clocked at 256 ps against a mean of 263 ps over the spine's
 registers. The port delays count from the register whose clock arrival lies
 nearest the mean, chosen when the constraints are read. The flow read them
 before any parasitics, so the choice was made on bare cell delays, and with
-the estimated wires that register was clocked 18 ps after the mean. The
+the estimated wires that register was clocked about 17 ps after the mean. The
 repair at global route then saw 42.1 ps of hold on upd_data[1] into its port
 register, where the constraints read again on the same database gave 24.8 ps,
 as sign-off did. The 40 ps margin on every path had made up for this.
@@ -207,9 +207,9 @@ and 73 to 80% in its busiest band (130 to 160 um), with the fullest edge at
 92%. The north edge's 407 pins took 43 to 44% of the free M5 and M7 tracks,
 and the rows were 57.3% used. Pins and rows would allow a spine near 20 um.
 T2 at 24.516 um put the busiest band at 78 to 84% with full edges on M3 and M7
-(T1: none full, 92% at most), and
-the clock tree grew deeper (mean arrival 531.5 against 487.2 ps at SS), which
-took 53 ps from the reset input's bounded path. The spine stays at 483 sites
+(T1: none full, 92% at most), and the clock tree grew deeper (mean arrival
+531.5 against 487.2 ps at SS), which took 53 ps from the reset input's bounded
+path. The spine stays at 483 sites
 (26.082 um): its width is set by the busiest band.
 
 T3 is the release's layout. Sign-off, timing and layout groups alone (--only)

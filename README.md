@@ -61,7 +61,7 @@ the clock tree.
 The spine's hold buffers fell from 8,948 to 2,690 and its cells after routing
 from 27,919 to 21,794. The cause of the 40 ps margin was in the flow: it read
 the constraints before any parasitics, so the register that the port delays
-count from was chosen on bare cell delays and, with wires, was clocked 18 ps
+count from was chosen on bare cell delays and, with wires, was clocked about 17 ps
 after the mean. The repair then saw 42 ps of hold on input paths that sign-off
 timed at 25 ps. The update port registers were never late; they are clocked
 5 ps before the spine's mean. Both levels now read their constraints after the
