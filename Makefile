@@ -59,7 +59,7 @@ $(BANK)/synth.v: $(BANK)/synth.hash
 # -----------------------------------------------------------------------------
 floorplan-bank: $(BANK)/pdn.odb
 
-$(BANK)/floorplan.hash: $(BANK)/synth.v flow/bank/floorplan.tcl $(LAYOUT_SETUP) FORCE
+$(BANK)/floorplan.hash: $(BANK)/synth.v flow/bank/floorplan.tcl flow/common/spares.tcl $(LAYOUT_SETUP) FORCE
 	$(stamp)
 
 $(BANK)/floorplan.odb: $(BANK)/floorplan.hash
@@ -108,7 +108,7 @@ $(BANK)/repair.odb $(BANK)/timing_place.rpt &: $(BANK)/repair.hash
 # -----------------------------------------------------------------------------
 clock-bank: $(BANK)/clock.odb
 
-$(BANK)/tree.hash: $(BANK)/repair.odb flow/bank/tree.tcl $(SCENE_SETUP) $(BANK_SDC) FORCE
+$(BANK)/tree.hash: $(BANK)/repair.odb flow/bank/tree.tcl flow/common/spares.tcl $(SCENE_SETUP) $(BANK_SDC) FORCE
 	$(stamp)
 
 $(BANK)/tree.odb: $(BANK)/tree.hash

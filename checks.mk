@@ -454,3 +454,96 @@ own-fault-bist-status:
 own-fault-capture-stuck:
 	$(call plant,compactor_stuck)
 	$(call expect_failure,capture_stuck,capture: bank 0 table 1,check-capture-gate BANK_FINAL_NETLIST=$(FAULTS)/compactor_stuck.v)
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# The spares of each level by kind and cluster, the distance from every
+# register to the nearest complete cluster, the ties of their inputs, the
+# final database and netlist against the spares as placed at the floorplan,
+# and the global-route use over each cluster after repair at global route.
+# Use counts against the capacity left after the bank's 25% adjustment, so a
+# cluster at 100% still has a quarter of the tracks free for an ECO's wires.
+SPARE_REACH_UM      ?= 20.0
+SPARE_ROUTE_MAX_PCT ?= 100
+SPARE_BANK_DIR      ?= build/bank
+SPARE_TOP_DIR       ?= build/top
+SPARE_BANK_FINAL_DB ?= $(SPARE_BANK_DIR)/final.odb
+SPARE_TOP_FINAL_DB  ?= $(SPARE_TOP_DIR)/final.odb
+SPARE_BANK_GR_DB    ?= $(SPARE_BANK_DIR)/global_route.odb
+SPARE_TOP_GR_DB     ?= $(SPARE_TOP_DIR)/global_route.odb
+SPARE_BANK_NETLIST  ?= $(SPARE_BANK_DIR)/final.v
+SPARE_TOP_NETLIST   ?= $(SPARE_TOP_DIR)/tobago_bpu_final.v
+SPARE_BANK_REPORT   ?= $(SPARE_BANK_DIR)/spares.rpt
+SPARE_TOP_REPORT    ?= $(SPARE_TOP_DIR)/spares.rpt
+
+.PHONY: report-spares report-spares-bank report-spares-top check-spare-faults
+
+# $(call spare_report,LEVEL,FLOORPLAN DATABASE,FINAL DATABASE,NETLIST,REPORT,GLOBAL ROUTE DATABASE)
+# The facts, logs and the script's output lie beside the report.
+define spare_report
+	$(call require,$(2) $(3) $(4) $(6))
+	@mkdir -p $(dir $(5))
+	@rm -f $(5) $(basename $(5)).facts $(basename $(5)).out
+	@SPARE_FLOORPLAN_DB=$(2) SPARE_FINAL_DB=$(3) SPARE_GR_DB=$(6) SPARE_FACTS=$(basename $(5)).facts \
+	  timeout $(CHECK_TIMEOUT) $(PNR) -log $(basename $(5))_dump.log scripts/spare_dump.tcl \
+	  > $(basename $(5))_dump.out 2>&1 || \
+	  { echo "$@: FAIL the spare facts were not written, see $(basename $(5))_dump.out"; exit 1; }
+	@python3 scripts/spare_report.py $(basename $(5)).facts $(5) --level $(1) --netlist $(4) \
+	  --reach $(SPARE_REACH_UM) --route-max $(SPARE_ROUTE_MAX_PCT) > $(basename $(5)).out 2>&1; \
+	status=$$?; \
+	sed 's/^/$@: /' $(basename $(5)).out; \
+	exit $$status
+endef
+
+# Both levels run even when the bank fails
+report-spares:
+	@failed=0; \
+	for level in bank top; do \
+	  $(MAKE) --no-print-directory -f checks.mk report-spares-$$level || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+report-spares-bank:
+	$(call spare_report,bank,$(SPARE_BANK_DIR)/floorplan.odb,$(SPARE_BANK_FINAL_DB),$(SPARE_BANK_NETLIST),$(SPARE_BANK_REPORT),$(SPARE_BANK_GR_DB))
+
+report-spares-top:
+	$(call spare_report,top,$(SPARE_TOP_DIR)/floorplan.odb,$(SPARE_TOP_FINAL_DB),$(SPARE_TOP_NETLIST),$(SPARE_TOP_REPORT),$(SPARE_TOP_GR_DB))
+
+# Each case is a copy of the bank's final database with one spare removed,
+# one resized or one cluster moved 40 um, or the bank's own databases held to
+# a global-route limit of 50 %, and the bank's report must fail on it with
+# the line given.
+SPARE_FAULTS        := $(FAULTS)/spares
+SPARE_FAULT_CASES   := removed resized moved route-full
+
+check-spare-faults: $(addprefix spare-fault-,$(SPARE_FAULT_CASES))
+
+.PHONY: $(addprefix spare-fault-,$(SPARE_FAULT_CASES))
+
+# $(call plant_spare,FAULT)
+define plant_spare
+	$(call require,$(SPARE_BANK_FINAL_DB))
+	@mkdir -p $(SPARE_FAULTS)
+	@SPARE_FAULT=$(1) SPARE_FLOORPLAN_DB=$(SPARE_BANK_DIR)/floorplan.odb SPARE_FINAL_DB=$(SPARE_BANK_FINAL_DB) \
+	  SPARE_GR_DB=$(SPARE_BANK_GR_DB) SPARE_FAULT_DB=$(SPARE_FAULTS)/$(1).odb \
+	  $(PNR) -log $(SPARE_FAULTS)/$(1).plant.log scripts/spare_dump.tcl > $(SPARE_FAULTS)/$(1).plant.out 2>&1 || \
+	  { echo "$@: FAIL the fault was not planted, see $(SPARE_FAULTS)/$(1).plant.out"; exit 1; }
+endef
+
+spare_fault_settings = SPARE_BANK_FINAL_DB=$(SPARE_FAULTS)/$(1).odb SPARE_BANK_REPORT=$(SPARE_FAULTS)/$(1).rpt
+
+spare-fault-removed:
+	$(call plant_spare,removed)
+	$(call expect_failure,spare_removed,is missing from the final database,report-spares-bank $(call spare_fault_settings,removed))
+
+spare-fault-resized:
+	$(call plant_spare,resized)
+	$(call expect_failure,spare_resized,was resized from NAND2x1_ASAP7_75t_R to NAND2x2_ASAP7_75t_R,report-spares-bank $(call spare_fault_settings,resized))
+
+spare-fault-moved:
+	$(call plant_spare,moved)
+	$(call expect_failure,spare_moved,moved by +0.000 ,report-spares-bank $(call spare_fault_settings,moved))
+
+spare-fault-route-full:
+	$(call expect_failure,spare_route_full,above the limit of 50 %,report-spares-bank SPARE_ROUTE_MAX_PCT=50 SPARE_BANK_REPORT=$(SPARE_FAULTS)/route_full.rpt)

@@ -154,6 +154,7 @@ set macros     {}
 set cells      {}
 set physical   {}
 set scan_flops {}
+set spares     {}
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -163,7 +164,9 @@ foreach inst [$block getInsts] {
     lappend physical $inst
   } else {
     lappend cells $inst
-    if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+    } elseif {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
       lappend scan_flops $inst
     }
   }
@@ -172,6 +175,7 @@ foreach inst [$block getInsts] {
 report cells    [llength $cells]
 report macros   [llength $macros]
 report physical [llength $physical]
+report spares   [llength $spares]
 
 # -----------------------------------------------------------------------------
 # Outline and keep-outs
@@ -555,6 +559,9 @@ foreach bterm $scan_inputs {
 report chains        [llength $scan_inputs]
 report longest_chain $longest
 report chained_flops "$chained of [llength $scan_flops] scan flops"
+if {$chained != [llength $scan_flops]} {
+  fail chains "[expr {[llength $scan_flops] - $chained}] scan flops are on no chain"
+}
 
 # -----------------------------------------------------------------------------
 # Threshold voltage mix

@@ -250,11 +250,48 @@ foreach row [$block getRows] {
 }
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Four clusters in each of six bands: one in each channel west of the
+# middle and base columns, two in the logic east of them. North and south of
+# the base column the second cluster moves east into the wider space there.
+# Every register then has a cluster within 17 um (specification, section on
+# spare cells).
+source flow/common/spares.tcl
+
+set channel_west  [expr {$column_x(1) + $tagged_width + $halo_pins + $channel / 2}]
+set channel_east  [expr {$column_x(2) + $tagged_width + $halo_pins + $channel / 2}]
+set base_east     [expr {$column_x(3) + $base_width + $halo_pins}]
+set base_side     [expr {($channel_east - $channel / 2 + $base_east) / 2}]
+set logic_west    [expr {$base_east + ($die_width - $base_east) / 4}]
+set logic_east    [expr {$base_east + 3 * ($die_width - $base_east) / 4}]
+set spare_band    [expr {$die_height / 6}]
+set spare_clusters {}
+for {set band 0} {$band < 6} {incr band} {
+  set y [expr {($band + 0.5) * $spare_band}]
+  set middle [expr {$y > $base_y && $y < $base_y + $macro_height ? $channel_east : $base_side}]
+  foreach x [list $channel_west $middle $logic_west $logic_east] {
+    lappend spare_clusters [list $x $y $spare_basic]
+  }
+}
+place_spares $spare_clusters
+
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set cell_area [expr {$cell_area + $spare_area}]
+
+# -----------------------------------------------------------------------------
 # Results
 # -----------------------------------------------------------------------------
 set report [open build/bank/floorplan.rpt w]
 puts $report [format "die                  %8.3f x %.3f um" $die_width $die_height]
 puts $report [format "cell area after scan %8.1f um2" $cell_area]
+puts $report [format "of which spares      %8.1f um2" $spare_area]
 puts $report [format "macro keep-out       %8.1f um2" $keepout]
 puts $report [format "free core            %8.1f um2" $free_area]
 puts $report [format "starting utilization %8.1f %%" [expr {100.0 * $cell_area / $free_area}]]

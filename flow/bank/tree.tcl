@@ -36,6 +36,9 @@ foreach inst [$block getInsts] {
 # platform's mean clock wire. Leaves aim at 40 ps and hold at most 24
 # registers within 25 um, which keeps the routed clock edges well inside the
 # sign-off limit of 60 ps at the typical corner.
+source flow/common/spares.tcl
+detach_spare_clocks
+
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 40 -max_slew 40 \
@@ -64,7 +67,7 @@ proc gated {net} {
 
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -103,6 +106,8 @@ foreach clock_pin $macro_clocks {
     [$buffer getName] [$parent getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
+
+attach_spare_clocks
 
 # -----------------------------------------------------------------------------
 # Results

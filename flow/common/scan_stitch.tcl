@@ -80,9 +80,10 @@ if {$chains == 0} {
 # -----------------------------------------------------------------------------
 # Flops by location
 # -----------------------------------------------------------------------------
+# Spare flops stay off the chains, with their scan pins tied
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }

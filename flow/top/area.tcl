@@ -13,6 +13,8 @@ proc report_spine_area {file} {
   set areas  [dict map {kind count} $counts {expr 0.0}]
   set slvt   0
   set cells  0
+  set spares 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
@@ -34,6 +36,10 @@ proc report_spine_area {file} {
     }
     dict incr counts $kind
     dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+    }
     if {$kind ni {taps fill banks}} {
       incr cells
       if {[string match *_SL $name]} {
@@ -60,6 +66,7 @@ proc report_spine_area {file} {
     puts $report [format "%-24s %7d %10.1f" $kind $count [dict get $areas $kind]]
   }
   puts $report [format "%-24s %7d %10.1f" "standard cells" $cells $cell_area]
+  puts $report [format "%-24s %7d %10.1f" "of which spares" $spares $spare_area]
   puts $report [format "%-24s %9.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
   puts $report [format "%-24s %9.1f %%" "utilization of rows" [expr {100.0 * $cell_area / $row_area}]]
   puts $report [format "%-24s %9.1f %%" "utilization of core" \

@@ -30,7 +30,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_mode_constraints tobago_bpu $modes
 repair_design
-repair_timing -setup -setup_margin 15
+# Setup is repaired to the margin that release 1.3 kept. At 15 ps the spares'
+# new placement left the update inputs 9 ps under it (run record 25).
+repair_timing -setup -setup_margin 70
 repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 
 # -----------------------------------------------------------------------------

@@ -122,6 +122,34 @@ tapcell -distance 25 \
   -endcap_master  TAPCELL_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Two columns of clusters at a quarter of the rows' width from each edge. The
+# south 52 um, where the update, configuration and status logic lies, holds
+# four bands of richer clusters, and nine bands of the basic kind cover the
+# rest. Every register then has a cluster within 17 um (specification,
+# section on spare cells).
+source flow/common/spares.tcl
+
+set rows_west   [expr {$row_west / double($dbu)}]
+set rows_width  [expr {($row_east - $row_west) / double($dbu)}]
+set columns     [list [expr {$rows_west + $rows_width / 4}] [expr {$rows_west + 3 * $rows_width / 4}]]
+set status_band 13.0
+set spare_band  [expr {($die_height - 4 * $status_band) / 9}]
+set spare_clusters {}
+for {set band 0} {$band < 4} {incr band} {
+  foreach x $columns {
+    lappend spare_clusters [list $x [expr {($band + 0.5) * $status_band}] $spare_status]
+  }
+}
+for {set band 0} {$band < 9} {incr band} {
+  foreach x $columns {
+    lappend spare_clusters [list $x [expr {4 * $status_band + ($band + 0.5) * $spare_band}] $spare_basic]
+  }
+}
+place_spares $spare_clusters
+
+# -----------------------------------------------------------------------------
 # Results
 # -----------------------------------------------------------------------------
 set report [open build/top/floorplan.rpt w]

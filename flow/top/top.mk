@@ -51,7 +51,7 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 # -----------------------------------------------------------------------------
 floorplan-top: $(TOP)/pins.odb
 
-$(TOP)/floorplan.hash: $(TOP)/synth.v $(TOP_BANK_VIEWS) flow/top/floorplan.tcl $(TOP_SETUP) FORCE
+$(TOP)/floorplan.hash: $(TOP)/synth.v $(TOP_BANK_VIEWS) flow/top/floorplan.tcl flow/common/spares.tcl $(TOP_SETUP) FORCE
 	$(stamp)
 
 $(TOP)/floorplan.odb $(TOP)/floorplan.rpt &: $(TOP)/floorplan.hash
@@ -120,7 +120,7 @@ $(TOP)/route_check.rpt: $(TOP)/route_check.hash
 # -----------------------------------------------------------------------------
 clock-top: $(TOP)/clock.odb
 
-$(TOP)/tree.hash: $(TOP)/detail.odb flow/top/tree.tcl $(TOP_SCENES) FORCE
+$(TOP)/tree.hash: $(TOP)/detail.odb flow/top/tree.tcl flow/common/spares.tcl $(TOP_SCENES) FORCE
 	$(stamp)
 
 $(TOP)/tree.odb: $(TOP)/tree.hash

@@ -18,9 +18,19 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # platform's mean clock wire. Each bank's clk pin carries the bank's own
 # clock latency in its timing view, and the builder counts that latency as
 # part of the branch, so the banks' pins are reached early by that much.
+#
+# The tree takes no buffer weaker than BUFx4. With the spares in place the
+# builder put a BUFx2 on the second level, driving 40 um, and every register
+# was clocked 30 ps later (run record 25).
+source flow/common/spares.tcl
+detach_spare_clocks
+
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+                   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 30 -max_slew 60
+clock_tree_synthesis -max_skew 30 -max_slew 60 -buf_list $clock_buffers
+attach_spare_clocks
 
 # -----------------------------------------------------------------------------
 # Results
