@@ -279,5 +279,5 @@ signoff: handoff
 	signoff run signoff/tobago_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/tobago_bpu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory -k check-scan check-reset-x check-flat-timing check-bist-gate check-capture-gate \
-	  check-floorplan-bank check-floorplan-top || failed=1; \
+	  check-floorplan-bank check-floorplan-top report-spares || failed=1; \
 	test $$failed -eq 0
