@@ -232,6 +232,7 @@ FORCE:
 -include flow/top/top.mk
 -include ci.mk
 -include checks.mk
+-include flow/eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Hand-off views

@@ -477,7 +477,7 @@ SPARE_TOP_NETLIST   ?= $(SPARE_TOP_DIR)/tobago_bpu_final.v
 SPARE_BANK_REPORT   ?= $(SPARE_BANK_DIR)/spares.rpt
 SPARE_TOP_REPORT    ?= $(SPARE_TOP_DIR)/spares.rpt
 
-.PHONY: report-spares report-spares-bank report-spares-top check-spare-faults
+.PHONY: report-spares report-spares-bank report-spares-top check-spare-faults report-spare-clock
 
 # $(call spare_report,LEVEL,FLOORPLAN DATABASE,FINAL DATABASE,NETLIST,REPORT,GLOBAL ROUTE DATABASE)
 # The facts, logs and the script's output lie beside the report.
@@ -547,3 +547,14 @@ spare-fault-moved:
 
 spare-fault-route-full:
 	$(call expect_failure,spare_route_full,above the limit of 50 %,report-spares-bank SPARE_ROUTE_MAX_PCT=50 SPARE_BANK_REPORT=$(SPARE_FAULTS)/route_full.rpt)
+
+# Clock arrival of each spare flop against the other registers of its leaf,
+# and the spares' power, at SS in func
+report-spare-clock:
+	$(call require,build/bank/final.odb build/bank/final.spef build/top/final.odb build/top/tobago_bpu_slow.spef)
+	@for level in bank top; do \
+	  SPARE_LEVEL=$$level SPARE_CLOCK_REPORT=build/$$level/spare_clock.rpt \
+	    timeout $(CHECK_TIMEOUT) $(PNR) -log build/$$level/spare_clock.log scripts/spare_clock.tcl \
+	    > build/$$level/spare_clock.out 2>&1 || { echo "$@: FAIL $$level, see build/$$level/spare_clock.out"; exit 1; }; \
+	  echo "$@: $$level: $$(grep '^flops' build/$$level/spare_clock.rpt); $$(grep '^spares' build/$$level/spare_clock.rpt)"; \
+	done
