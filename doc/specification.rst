@@ -860,6 +860,86 @@ Banks route on M2 to M6. The top routes signals up to M7, and M8 and M9 carry th
 top's power mesh. A bank's grid ends in M6 straps that are its power pins, and the
 top joins them with stacked vias from M8.
 
+12.4 Spare Cells
+----------------
+
+Both levels hold spare cells in their base layers, so that a change of
+function after the base layers are made can be made in metal alone. Spares
+stand in clusters placed with the floorplan, fixed, before any other cell is
+placed. A cluster of the basic kind holds the cells below; the clusters at the
+spine's south end, beside the update, configuration and status logic, are
+richer in the kinds that the next planned change needs (status page 2, which
+uses 16 flops and 108 gates of the kinds OR2 29, INV 21, OAI21 20, AOI21 17,
+AND2 14, OAI22 3, NOR2 2, NAND2 1 and XOR2 1; run record 25).
+
+=======  ==========================  =====  ======
+Kind     Cell                        Basic  Status
+=======  ==========================  =====  ======
+inv1     INVx1_ASAP7_75t_R           2      6
+inv2     INVx2_ASAP7_75t_R           1      1
+buf2     BUFx2_ASAP7_75t_R           3      2
+buf4     BUFx4_ASAP7_75t_R           1      1
+nand2    NAND2x1_ASAP7_75t_R         2      1
+nor2     NOR2x1_ASAP7_75t_R          2      1
+and2     AND2x2_ASAP7_75t_R          1      4
+or2      OR2x2_ASAP7_75t_R           1      8
+aoi21    AOI21x1_ASAP7_75t_R         1      5
+oai21    OAI21x1_ASAP7_75t_R         1      5
+aoi22    AOI22x1_ASAP7_75t_R         1      1
+oai22    OAI22x1_ASAP7_75t_R         1      1
+xor2     XOR2x1_ASAP7_75t_R          1      1
+xnor2    XNOR2x1_ASAP7_75t_R         1      1
+flop     SDFHx1_ASAP7_75t_R          2      4
+tielo    TIELOx1_ASAP7_75t_R         1      1
+tiehi    TIEHIx1_ASAP7_75t_R         1      1
+total                                23     44
+=======  ==========================  =====  ======
+
+BUFx2 is also the cell that the layout's hold repair uses, since the flow
+bars ASAP7's HB delay cells (all of them are xp67 sizes). The cells are the
+RVT x1 and x2 sizes that the layout's repairs may use.
+
+Instances are named spare_cNN_KIND_I and the tie nets spare_cNN_low and
+spare_cNN_high, and the flow and the own checks find the spares by that name
+alone. Every input of a spare, the flop's D, SI and SE too, is on its
+cluster's TIELO net, so an ECO cuts the tie and connects in metal alone. The
+TIEHI output is free for constants that an ECO needs. Outputs are left open.
+Spare gates, ties and tie nets are marked don't-touch and placed FIXED, so no
+repair, resize, clone or removal reaches them. The tree builder refuses a
+don't-touch sink, so the spare flops are only placed FIXED.
+
+The spare flops are clocked by the main clock ahead of every clock gate, so an
+ECO flop needs no change of the clock. They leave the clock net while the tree
+is built and then join the leaf of their nearest ungated register (at most
+11 um away). A tree balanced to them was 22 ps deeper at the top on the same
+placement (run record 25), which the spine's input paths would have paid. The
+spare flops are on no scan chain, since a chain inverts at every stage and its
+length is fixed by the stitch. An ECO flop is therefore not scanned; every such
+flop is listed with its ECO.
+
+The clusters are placed on a grid so that every register has a complete
+cluster within 20 um, Manhattan, from the register's centre to the nearest
+point of the cluster's box:
+
+=====  ========  =====================================================  ========
+Level  Clusters  Grid                                                   Cells
+=====  ========  =====================================================  ========
+bank   24        six bands of 21.69 um: the west channel, the channel   552
+                 east of the middle column (beside T0) or the space
+                 north and south of T0, and the logic at a quarter and
+                 three quarters of its width
+top    26        two columns at a quarter of the rows' width from each   766
+                 edge: four bands of 13 um of status clusters at the
+                 south end, then nine bands of 23.17 um of basic ones
+=====  ========  =====================================================  ========
+
+Spares add 64.4 um2 to the bank's cell area at the floorplan, which raises
+its starting utilization from 56.2% to 57.3%, within the specification's 56%
+plus or minus 2 points, and 89.5 um2 to the spine. Over a cluster's box grown
+by 2 um, no routing layer may be above 100% of its capacity at global route,
+after the bank's adjustment of 25%, so a quarter of the tracks stays free for
+an ECO's wires.
+
 13 Budgets
 ==========
 

@@ -3,32 +3,32 @@ tobago_bank,bench_bist_cycles,2576
 tobago_bank,bench_prediction_latency_cycles,6
 tobago_bank,bench_predictions_per_cycle,2
 tobago_bank,bench_updates_per_cycle,0.833
-tobago_bank,cell_area_um2,3996.92
+tobago_bank,cell_area_um2,4118.19
 tobago_bank,core_area_um2,8868.78
 tobago_bank,die_area_um2,11187.9
 tobago_bank,excepted_endpoints,0
 tobago_bank,exceptions,8
-tobago_bank,hold_slack_ns,0.013368
+tobago_bank,hold_slack_ns,0.015026
 tobago_bank,period_ns,1.176
-tobago_bank,power_mw,48.2613
-tobago_bank,setup_slack_ns,0.070434
+tobago_bank,power_mw,48.3271
+tobago_bank,setup_slack_ns,0.073857
 tobago_bank,synth_cells,21440
 tobago_bank,timed_endpoints,21596
-tobago_bank,wire_length_um,320930
+tobago_bank,wire_length_um,321531
 tobago_bpu,bench_bist_cycles,2576
 tobago_bpu,bench_prediction_latency_cycles,6
 tobago_bpu,bench_predictions_per_cycle,2
 tobago_bpu,bench_updates_per_cycle,0.833
-tobago_bpu,cell_area_um2,3267.19
+tobago_bpu,cell_area_um2,3396.53
 tobago_bpu,core_area_um2,5726.37
 tobago_bpu,die_area_um2,51593.6
 tobago_bpu,excepted_endpoints,6
 tobago_bpu,exceptions,16
-tobago_bpu,hold_slack_ns,0.017491
+tobago_bpu,hold_slack_ns,0.016715
 tobago_bpu,max_delays_ns,11.176
 tobago_bpu,period_ns,1.176
-tobago_bpu,power_mw,201.36
-tobago_bpu,setup_slack_ns,0.066298
+tobago_bpu,power_mw,201.817
+tobago_bpu,setup_slack_ns,0.059155
 tobago_bpu,synth_cells,15184
 tobago_bpu,timed_endpoints,29444
-tobago_bpu,wire_length_um,235215
+tobago_bpu,wire_length_um,235676
