@@ -25,6 +25,7 @@ if [ "$level" = bank ]; then
     "chain_too_long|flops, more than 200"
     "utilization|is outside 56% +/- 2 points"
     "slvt_share|cells are SLVT, more than 25%"
+    "flop_off_chain|scan flops are on no chain"
   )
 else
   cases=(

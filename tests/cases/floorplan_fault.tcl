@@ -95,6 +95,31 @@ proc scan_port_count {} {
 # Faults
 # -----------------------------------------------------------------------------
 switch $fault {
+  flop_off_chain {
+    # The first scan flop that drives another's scan input leaves its chain:
+    # the next flop takes its scan input instead.
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      set scan_input [[$inst findITerm SI] getNet]
+      set output     [[$inst findITerm QN] getNet]
+      set next {}
+      foreach iterm [$output getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend next $iterm
+        }
+      }
+      if {$scan_input ne "NULL" && [llength $next] > 0} {
+        foreach iterm $next {
+          $iterm disconnect
+          $iterm connect $scan_input
+        }
+        [$inst findITerm SI] disconnect
+        break
+      }
+    }
+  }
   macro_orientation {
     if {[$block findInst u_bank_2] ne "NULL"} {
       set macro [$block findInst u_bank_2]
