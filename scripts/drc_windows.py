@@ -6,8 +6,9 @@
 #
 # Usage: drc_windows.py WIDTH HEIGHT COLUMNS ROWS DRC_FOLDER..
 # Each sign-off DRC folder holds one clipped GDS a window. A window's place is
-# the centre of the box that every layer with 100 shapes or more in its clip
-# covers, taken to the grid of COLUMNS x ROWS windows over the die.
+# the centre of the median box of the layers with 100 shapes or more in its
+# clip (long wires and a partition's edge stretch a few layers past the
+# window), taken to the grid of COLUMNS x ROWS windows over the die.
 
 import glob
 import os
@@ -19,19 +20,23 @@ import klayout.db as db
 # -----------------------------------------------------------------------------
 # Window of one clip
 # -----------------------------------------------------------------------------
+def median(values):
+    return sorted(values)[len(values) // 2]
+
+
 def window_cell(path, width, height, columns, rows):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cells()[0]
-    common = None
+    boxes = []
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
-        if region.count() < 100:
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        common = box if common is None else common & box
-    if common is None or common.empty():
-        raise SystemExit(f"drc windows: FAIL no common box in {path}")
+        if region.count() >= 100:
+            boxes.append(region.bbox().to_dtype(layout.dbu))
+    if not boxes:
+        raise SystemExit(f"drc windows: FAIL no layer with 100 shapes in {path}")
+    common = db.DBox(median([box.left for box in boxes]), median([box.bottom for box in boxes]),
+                     median([box.right for box in boxes]), median([box.top for box in boxes]))
     x = (common.left + common.right) / 2
     y = (common.bottom + common.top) / 2
     column = min(columns - 1, max(0, int(x / (width / columns))))
