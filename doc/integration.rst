@@ -18,13 +18,13 @@ and every field seen at them are given in the Tobago-BPU interface document, and
 its behaviour in the Tobago-BPU specification.
 
 Figures in this document name the run that measured them, as numbered in the
-runs folder. Run 24 is the latest whole sign-off run at both levels, made by
-make signoff from a clean checkout of commit 63e2899 (release 1.3) with the
-sign-off's release bars, and both levels are signed off. Release 1.3 changed
-the bank's outline and halos, both levels' repairs and the top's outline; the
-RTL and testbench are those of release 1.1, so behavioural figures from
-earlier runs hold unchanged, and layout figures are those of run 24 or of its
-record run 23, whose build is the same.
+runs folder. Run 27 is the latest whole sign-off run at both levels, made by
+make signoff from a clean checkout of commit 455af7d (release 1.4) with the
+sign-off's release bars, and both levels are signed off. Release 1.4 added
+spare cells to both levels and the metal-only ECO stage on the outlines of
+release 1.3; the RTL and testbench are those of release 1.1, so behavioural
+figures from earlier runs hold unchanged, and layout figures are those of
+run 27 or of its record run 26, whose layouts are the same.
 Figures that rest on the SRAM models, which have typical-only views, or on the
 SRAM power that the requirements give (4 mW per 256x64 macro, 2 mW per 256x32
 macro) are marked as estimates.
@@ -95,7 +95,8 @@ on the south edge. Each chain's scan_in and scan_out bits stand on the edge of
 the half where the chain lies (Tobago-BPU interface document, section 1.1):
 bits 0 to 18, 38 to 56 and 88 to 99 north, the rest south, with scan_en,
 scan_clk and test_mode south. In release 1.1 every test port stood on the south
-edge. The pin counts of the block's abstract of run 24 are given below.
+edge. The pin counts of the block's abstract of run 27, the same as in release
+1.3, are given below.
 
 =====  ==============================================  =====  =====  =====
 Edge   Ports                                           M5     M7     Pins
@@ -125,8 +126,8 @@ budgets of section 4 leave the outside little time for wire.
 A bank has every signal pin on its port edge, which is the east edge as drawn
 (x = 85.968 um) and faces the spine in both orientations. The lookup and response
 ports take the north half of that edge, toward the fetch unit, and the rest take
-the south half. The pin counts of the bank's abstract of run 24 are given
-below.
+the south half. The pin counts of the bank's abstract of run 27, the same as in
+release 1.3, are given below.
 
 ======  =======================================================  =====  =====  =====
 Half    Ports                                                    M4     M6     Pins
@@ -210,7 +211,7 @@ Inputs from the spine therefore arrive by 647 ps after the clock, and outputs
 leave the bank by 470 ps (40% of the period). At the top the spine's side of
 each boundary path is timed against the bank's timing model, and the project's
 flat timing script times both levels together, with the final netlists and
-parasitics of both. In run 24 it found no negative slack at either corner. The
+parasitics of both. In run 27 it found no negative slack at either corner. The
 worst path across each bank instance's boundary is given below, setup at SS and
 hold at FF. The bank's side of every path counts the SRAMs' clock pins from
 their typical-only views, so the figures are estimates.
@@ -219,51 +220,59 @@ their typical-only views, so the figures are estimates.
 Instance   Setup at SS          Hold at FF           Hold at FF
            func, bist           func, bist           shift
 =========  ===================  ===================  ===================
-u_bank_0   +255.4 ps            +53.5 ps             +53.5 ps
-u_bank_1   +202.2 ps            +43.9 ps             +42.9 ps
-u_bank_2   +270.2 ps            +52.5 ps             +52.5 ps
-u_bank_3   +157.7 ps            +40.8 ps             +34.0 ps
+u_bank_0   +279.0 ps            +48.8 ps             +48.8 ps
+u_bank_1   +182.7 ps            +48.9 ps             +33.9 ps
+u_bank_2   +279.0 ps            +48.2 ps             +48.2 ps
+u_bank_3   +172.2 ps            +47.4 ps             +32.6 ps
 =========  ===================  ===================  ===================
 
-Every setup path runs from the spine's bank steering register
-(u_hash.lookup_bank_block) to a lookup register of the bank. The functional
+The setup paths of u_bank_1 and u_bank_3 run from the spine's bank steering
+register (u_hash.lookup_bank_block) to a lookup register of the bank, and
+those of u_bank_0 and u_bank_2 from the bank's credit return to the update
+port's ready register (u_update.upd_ready). The functional
 hold paths of u_bank_0 and u_bank_2 run from a bank's response counter to the
 return crossbar (u_return_xbar.block_counter), and those of u_bank_1 and
 u_bank_3 from a collar's BIST fail flag to the status register
 (u_config.status_data). In shift the worst hold paths of u_bank_1 and u_bank_3
 run from scan_in into the bank's chains, and the setup slack of every boundary
-is above 5.3 ns. In run 21 (release 1.2) the setup figures were +94.8 to
-+222.8 ps and the hold figures +37.6 to +96.8 ps; the hold repair of release
-1.3 no longer pads these paths past what they need.
+is above 5.4 ns. In run 24 (release 1.3) the setup figures were +157.7 to
++270.2 ps and the hold figures +34.0 to +53.5 ps.
 
 4.3 Timing Closure
 ------------------
 
 The worst slack of each level's sign-off run and of the flat timing script is
-given below. BIST gives the functional figures, except for the bank's setup
-slack, which is +70.9 ps in BIST. The setup slack in shift is above 5.3 ns at
-every level.
+given below. BIST gives the functional figures. The setup slack in shift is
+above 5.4 ns at every level.
 
 ================================  ==========  ==========  ==========  ==========
 Timing                            Setup, SS   Hold, SS    Hold, FF    Hold, FF
                                   func        func        func        shift
 ================================  ==========  ==========  ==========  ==========
-bank, run 24 (estimate)           +70.4 ps    +27.9 ps    +13.4 ps    +13.4 ps
-top, run 24                       +66.3 ps    +37.9 ps    +17.5 ps    +17.5 ps
-flat, run 24 (estimate)           +48.3 ps    +26.9 ps    +12.6 ps    +12.6 ps
+bank, run 27 (estimate)           +73.9 ps    +43.7 ps    +15.0 ps    +15.0 ps
+top, run 27                       +59.2 ps    +44.5 ps    +16.7 ps    +16.7 ps
+flat, run 27 (estimate)           +54.1 ps    +43.0 ps    +15.7 ps    +15.7 ps
+bank, run 24 (release 1.3)        +70.4 ps    +27.9 ps    +13.4 ps    +13.4 ps
+top, run 24 (release 1.3)         +66.3 ps    +37.9 ps    +17.5 ps    +17.5 ps
+flat, run 24 (release 1.3)        +48.3 ps    +26.9 ps    +12.6 ps    +12.6 ps
 ================================  ==========  ==========  ==========  ==========
 
 The bank's rows and the flat ones count the SRAMs' clock pins, so they are
-estimates. The bank's worst setup path ends at an SRAM's pins, both alone and
-flat, and its worst hold path is a scan connection in the write-back buffer
-(u_buffer.g_slot[4].clean_row to u_buffer.g_entry[0].row_q), which is also
-the flat worst hold path, in u_bank_0. The bank's setup slack fell from
-+90.5 ps in release 1.2: its routes across the macro columns are fuller on the
-smaller outline (run record 22). The top's worst setup path is rst_n into
-the reset synchronizer, which set_max_delay bounds to one period, and its worst
-hold path a scan link between two registers of u_select. Flat, the worst path from the block's inputs has +20.1 ps of
-hold slack at FF (+18.8 ps in shift), and the worst path across each bank
-boundary has at least +34.0 ps.
+estimates. The bank's worst setup path in run 27 runs inside the write-back
+buffer (u_buffer.g_entry[0].row_q to u_buffer.g_slot[0].held_word), and its
+worst hold path is a scan connection of the BIST address register
+(bist_address_q), which is also the flat worst hold path, in u_bank_1. The
+bank's setup slack fell from +90.5 ps in release 1.2 to +70.4 ps in release
+1.3, because its routes across the macro columns are fuller on the smaller
+outline (run record 22), and is +73.9 ps with the spares of release 1.4.
+The top's worst setup path is rst_n into the reset synchronizer, which set_max_delay bounds to one period. That bound
+counts from the clock of the register that the port delays take as their
+reference, so the path's slack moves with that register's clock (526 ps at SS
+in run 27) and fell from +66.3 ps in release 1.3 though the spine's mean
+arrival is the same (487.6 against 487.2 ps). The top's worst hold path is a
+scan link between two registers of u_select. Flat, the worst path from the
+block's inputs has +23.3 ps of hold slack at FF (+22.1 ps in shift), and the
+worst path across each bank boundary has at least +32.6 ps.
 
 Hold is repaired by class of path (run record 22). Inside the spine, to the
 banks and on the scan links the repair at global route aims at 20 ps, because
@@ -272,21 +281,22 @@ from the block's inputs get 10 ps more, for flat timing, which counts the
 port delays from the mean arrival of every register. Both levels read their
 constraints once the parasitics are estimated, so that the port delays count
 from a register of the estimated tree. The hold buffers of each level by class
-of path are given below (make report-hold, build of run 24, release 1.2 in
-brackets).
+of path are given below (make report-hold on the build of run 27, release 1.3
+of run 24 in brackets).
 
 =====================  ================  ================
 Class                  Bank              Spine
 =====================  ================  ================
-block input ports      747 (985)         874 (944)
-bank boundaries        n/a               52 (247)
-scan shift             713 (702)         1,699 (5,938)
-functional             71 (41)           65 (1,819)
-all                    1,531 (1,728)     2,690 (8,948)
-standard cells         27,665 (27,979)   21,794 (27,919)
+block input ports      719 (747)         874 (874)
+bank boundaries        n/a               43 (52)
+scan shift             780 (713)         1,833 (1,699)
+functional             33 (71)           54 (65)
+all                    1,532 (1,531)     2,804 (2,690)
+standard cells         29,057 (27,665)   22,931 (21,794)
 =====================  ================  ================
 
-Standard cells count no taps or fillers. The spine's buffers on input paths
+Standard cells count no taps or fillers, and include the spares (552 in the
+bank, 766 in the spine). The spine's buffers on input paths
 carry the 10 ps of flat margin and the input buffer's share of the path,
 about four cells an input. In release 1.2 the repair ran to 40 ps on every
 path and padded ends that met that margin narrowly.
@@ -324,28 +334,28 @@ The top's tree is balanced so that the banks' registers, counted through each
 bank's own latency, arrive close to the spine's. The mean clock arrival at the
 port registers, as the sign-off command measured it at each level, is given
 below. It counts from the clock pin of the level, and the figures are those of
-run 24 (release 1.2, run 21, in brackets).
+run 26, whose layouts are those of run 27 (release 1.3, run 24, in brackets).
 
 ==========================================  ===================  ===================  ===================
 Figure                                      SS                   TT                   FF
 ==========================================  ===================  ===================  ===================
-block, clk pin to port registers            488.5 ps (512.2)     342.1 ps (355.3)     259.2 ps (266.5)
-block, scan_clk pin to port registers       488.2 ps (512.0)     341.5 ps (354.7)     258.5 ps (265.9)
-bank, clk pin to port registers (estimate)  274.7 ps (281.3)     196.4 ps (202.9)     151.9 ps (158.0)
+block, clk pin to port registers            492.2 ps (488.5)     354.1 ps (342.1)     274.8 ps (259.2)
+block, scan_clk pin to port registers       492.8 ps (488.2)     354.1 ps (341.5)     274.5 ps (258.5)
+bank, clk pin to port registers (estimate)  272.2 ps (274.7)     194.7 ps (196.4)     151.0 ps (151.9)
 ==========================================  ===================  ===================  ===================
 
-The largest distance of a port register's arrival from the mean is 13.7 ps at
-the top and 17.0 ps in the bank at SS, and 15.7 ps and 10.9 ps at FF, against
-the sign-off command's limit of 58.8 ps. At every corner the top's farthest port
-register is update_valid's, clocked before the mean. The largest clock slew at
-a register is 38.0 ps at the top and 28.3 ps in the bank, at TT. The bank's
-figures count the SRAMs' clock pins from their typical-only views and are
-estimates. The top's insertion delay fell by about 24 ps at SS from release
-1.2, with 6,125 fewer cells in the spine's rows (57.1% used against 64.5%).
+The largest distance of a port register's arrival from the mean is 18.8 ps at
+the top and 17.4 ps in the bank at SS, and 9.8 ps and 10.3 ps at FF, against
+the sign-off command's limit of 58.8 ps. The largest clock slew at a register
+is 47.2 ps at the top, at a spare flop (spare_c07_flop_0), whose leaf reaches
+it over the longest wire, and 31.2 ps in the bank, at TT, against 60 ps. The
+bank's figures count the SRAMs' clock pins from their typical-only views and
+are estimates. The spine's tree takes no buffer weaker than BUFx4 from release
+1.4 (run record 25).
 
 Timed flat, with the final netlists and parasitics of both levels, the port
 registers of each bank instance and of the spine see the insertion delay and
-skew given below (make report-clocks, on the build of run 23). Arrival is the
+skew given below (make report-clocks, on the build of run 26). Arrival is the
 rising edge at each register's clock pin, counted from the block's clk pin
 (scan_clk in shift), without the 5% derates. A bank instance's port registers
 are the 308 flops of the first register stage behind its inputs and the last
@@ -359,60 +369,53 @@ typical-only views and are estimates.
 Port registers           Modes       SS min  SS max  SS      FF min  FF max  FF
                                      ps      ps      skew    ps      ps      skew
 =======================  ==========  ======  ======  ======  ======  ======  ======
-u_bank_0 (estimate)      func, bist  464.7   481.3   16.6    251.9   264.3   12.4
-u_bank_0 (estimate)      shift       466.1   482.7   16.6    252.2   264.6   12.4
-u_bank_1 (estimate)      func, bist  465.2   481.8   16.6    250.0   262.4   12.4
-u_bank_1 (estimate)      shift       466.6   483.2   16.6    250.3   262.7   12.4
-u_bank_2 (estimate)      func, bist  464.8   481.4   16.6    252.1   264.5   12.4
-u_bank_2 (estimate)      shift       466.2   482.8   16.6    252.4   264.8   12.4
-u_bank_3 (estimate)      func, bist  465.5   482.1   16.6    250.3   262.7   12.4
-u_bank_3 (estimate)      shift       466.9   483.5   16.6    250.5   262.9   12.4
-spine, block ports       func, bist  486.4   497.6   11.2    249.2   270.8   21.6
-spine, block ports       shift       487.8   499.0   11.2    249.5   271.1   21.6
-spine, toward the banks  func, bist  483.8   498.8   15.0    249.2   270.7   21.5
-spine, toward the banks  shift       485.2   500.2   15.0    249.5   271.0   21.5
-every group (estimate)   func, bist  464.7   498.8   34.1    249.2   270.8   21.6
-every group (estimate)   shift       466.1   500.2   34.1    249.5   271.1   21.6
+u_bank_0 (estimate)      func, bist  469.9   498.3   28.3    259.7   276.5   16.8
+u_bank_0 (estimate)      shift       470.2   498.5   28.3    259.3   276.1   16.8
+u_bank_1 (estimate)      func, bist  479.6   508.0   28.3    261.3   278.1   16.8
+u_bank_1 (estimate)      shift       479.9   508.2   28.3    260.9   277.7   16.8
+u_bank_2 (estimate)      func, bist  469.7   498.0   28.3    259.4   276.2   16.8
+u_bank_2 (estimate)      shift       469.9   498.3   28.3    259.0   275.8   16.8
+u_bank_3 (estimate)      func, bist  479.8   508.1   28.3    261.4   278.2   16.8
+u_bank_3 (estimate)      shift       480.0   508.4   28.3    261.1   277.9   16.8
+spine, block ports       func, bist  477.5   504.9   27.5    268.2   280.4   12.2
+spine, block ports       shift       477.7   505.2   27.5    267.9   280.1   12.2
+spine, toward the banks  func, bist  477.4   505.1   27.7    268.6   282.3   13.7
+spine, toward the banks  shift       477.7   505.4   27.7    268.3   281.9   13.7
+every group (estimate)   func, bist  469.7   508.1   38.5    259.4   282.3   22.9
+every group (estimate)   shift       469.9   508.4   38.5    259.0   281.9   22.9
 =======================  ==========  ======  ======  ======  ======  ======  ======
 
-Every bank instance sees the same skew, 16.6 ps at SS and 12.4 ps at FF (28.7
-and 13.9 ps in release 1.2), from its own tree. Their mean arrivals differ by
-up to 0.8 ps at SS and 2.1 ps at FF. The spread over every group, 34.1 ps at
-SS (45.8 ps in release 1.2), bounds the nominal skew of any path across a bank
-boundary. The spine's port registers spread over 21.6 ps at FF, between the
-update port registers at the south end, clocked 5 ps before the spine's mean
-(250.1 against 255.4 ps), and the request port registers at the north end,
-6 ps after it (261.6 ps). Release 1.2 described the update port registers as
-clocked 30 ps late. They were 6 ps early then too; the flow had chosen the
-port delays' reference register before any parasitics, and the 30 ps were
-that register's error and the derates (run record 22).
+Every bank instance sees the same skew, 28.3 ps at SS and 16.8 ps at FF (16.6
+and 12.4 ps in release 1.3), from its own tree. The mean arrivals of the north
+banks (u_bank_0, u_bank_2) and the south ones differ by 10 ps at SS and 1.6 ps
+at FF, since the top's tree reaches their clock pins by different branches.
+The spread over every group, 38.5 ps at SS (34.1 ps in release 1.3), bounds
+the nominal skew of any path across a bank boundary.
 
 The budgets of section 4 count from the mean arrival at the port registers, so
 the core's registers on these interfaces should see their clock edge when the
-block's port registers do, which is 488.5 ps at SS after the edge at the block's
-clk pin (run 24).
+block's port registers do, which is 492.2 ps at SS after the edge at the block's
+clk pin (run 26).
 
 5.3 SLVT Share
 --------------
 
-The SLVT share of the standard cells in the final netlists of run 23 is given
-below, counted by the same script with the Liberty areas. The bank is one
-instance, and the top holds the spine and four banks. Taps and fillers are not
-counted.
+The SLVT share of the standard cells in the final netlists of run 26 (the
+layouts of run 27) is given below, counted by the same script with the Liberty
+areas. The bank is one instance, and the top holds the spine and four banks.
+Taps and fillers are not counted; the spares are.
 
 =====  =======  =====  =====  =========  ========  =====
 Level  Cells    SLVT   Share  Area um2   SLVT um2  Share
 =====  =======  =====  =====  =========  ========  =====
-bank   27,665   471    1.7%   3,996.9    48.5      1.2%
-spine  21,794   38     0.2%   3,267.2    4.0       0.1%
-top    132,454  1,922  1.5%   19,254.9   198.0     1.0%
+bank   29,057   303    1.0%   4,118.2    32.9      0.8%
+spine  22,931   144    0.6%   3,396.5    15.0      0.4%
+top    139,159  1,356  1.0%   19,869.3   146.5     0.7%
 =====  =======  =====  =====  =========  ========  =====
 
-Every level is far inside the specification's 25%. The spine holds 6,125
-cells fewer than in release 1.2 (27,919), nearly all of them hold buffers
-(section 4.3). The floorplan check counts SLVT at detailed placement, before
-the clock tree and the repairs, where the share is higher (15.0% in the bank
-and 4.8% in the spine on the build of run 23).
+Every level is far inside the specification's 25%. The floorplan check counts
+SLVT at detailed placement, before the clock tree and the repairs, where the
+share is higher (15.3% in the bank and 4.4% in the spine in run 26).
 
 6 Reset
 =======
@@ -455,29 +458,28 @@ straps over the whole block, which join the banks' M6 straps through vias. A
 bank is fed over its own M6 straps. The specification's limit of 3% static IR
 drop per rail is shared between the levels, because their drops add, and the
 drop of the core's own grid above M9 is outside both shares. The shares and the
-drops of run 24 are given below. They rest on the given SRAM power and are
-estimates. The smaller block of release 1.3 keeps the spine's grid, and the
-top's worst drop went from 1.03% (run 21) to 0.95%.
+drops of run 26, whose layouts are those of run 27, are given below. They rest
+on the given SRAM power and are estimates.
 
 =====  =====  ========================  ========================
 Level  Share  VDD drop (estimate)       VSS drop (estimate)
 =====  =====  ========================  ========================
-top    2%     0.95% (6.63 mV)           0.83% (5.83 mV)
-bank   1%     0.37% (2.60 mV)           0.50% (3.52 mV)
+top    2%     0.95% (6.63 mV)           0.83% (5.84 mV)
+bank   1%     0.34% (2.41 mV)           0.54% (3.77 mV)
 =====  =====  ========================  ========================
 
-Added per rail, the two levels read 1.32% on VDD and 1.33% on VSS against 3%
-(run 24, estimate). Each sum adds the worst point of each level, so it bounds
+Added per rail, the two levels read 1.29% on VDD and 1.37% on VSS against 3%
+(run 26, estimate). Each sum adds the worst point of each level, so it bounds
 the combined drop from above. The top's worst VDD point lies in u_bank_2 at
 (117.6, 195.2) um and its worst VSS point in u_bank_1 at (80.4, 64.8) um. The
-bank's worst VDD point lies at an input buffer near its north-east corner
-(85.7, 128.3) um and its worst VSS point at the north end of the channel beside
-T1 (18.6, 127.4) um.
+bank's worst VDD point lies at the macro T1 (8.4, 108.1) um and its worst VSS
+point at a clock buffer at the north end of the channel beside T1 (19.5,
+128.5) um.
 
 7.2 Power Figures
 -----------------
 
-The power of run 24 comes from the activity of the testbench's sustained
+The power of run 26 comes from the activity of the testbench's sustained
 workload (+test=workload, 4,701 ns of clk at 1,176 ps, 2.000 predictions per
 cycle and 0.833 updates per cycle) at TT in func mode, without glitch power. The
 macro power rests on the given SRAM power and the SRAM models' typical-only
@@ -489,14 +491,15 @@ Part                        Power (estimate)        Notes
 one bank, total             48.3 mW                 bank run
 one bank, macros            42.9 mW                 seven macros
 one bank, clock network     1.2 mW
-one bank, other logic       4.1 mW                  sequential and combinational
-spine                       8.3 mW                  top run, block less four banks
-block, total                201.4 mW                spine and four banks
+one bank, other logic       4.2 mW                  sequential and combinational
+spine                       8.5 mW                  top run, block less four banks
+block, total                201.8 mW                spine and four banks
 ==========================  ======================  ==========================
 
-The block used 946.6 nJ over the workload, and one bank 226.9 nJ (run 24,
-estimate). In run 21 the block took 202.5 mW; the spine's hold buffers that
-release 1.3 removed account for most of the difference.
+The block used 948.8 nJ over the workload, and one bank 227.2 nJ (run 26,
+estimate), against 946.6 and 226.9 nJ in release 1.3. The spares take about
+40 uW in a bank and 35 uW in the spine, nearly all of it the spare flops'
+clock (section 12.1).
 
 8 Memory BIST and Status
 ========================
@@ -535,8 +538,8 @@ ports, chain j of bank b is scan_in[19b+j] and scan_out[19b+j], and the spine's
 chains take bits 76 to 99. The ports of the chains of u_bank_0 and u_bank_2 and
 of the spine's chains 88 to 99 stand on the north edge, the rest on the south
 edge (section 3.1); the spine's chains with north ports hold the northern half
-of its flops. The chain lengths from the stitch reports of the layouts of run 24
-are given below.
+of its flops. The chain lengths from the stitch reports of the layouts of run 27
+are given below. The spare flops are on no chain (section 12.1).
 
 ==============================  ========================  ======  ==============
 Chains                          Ports                     Flops   Flops in all
@@ -555,10 +558,10 @@ full load takes 175 cycles (1.75 us). In test mode every macro's read data is
 replaced by its collar's compactor word, so the logic around the macros is
 controllable and observable by scan (Tobago-BPU specification, section 9.3).
 Shift through all 100 chains of the block and the 19 of a bank was simulated on
-the final netlists (make check-scan, run 24), and the testbench's scan run
+the final netlists (make check-scan, run 27), and the testbench's scan run
 (+test=scan) checks the block's function in test mode. The testbench's capture
 run (+test=capture) checked 140 predictions through the compactors of all seven
-macros of every bank on the final netlists (make check-capture-gate, run 24). No
+macros of every bank on the final netlists (make check-capture-gate, run 27). No
 test patterns are delivered.
 
 10 Traffic Rules
@@ -606,10 +609,20 @@ MANIFEST                                       commit, run and SHA-256 checksum 
 =============================================  =========================================================
 
 The MANIFEST names the commit that the views were built from, marked when the
-checkout had local changes, and the run given in HANDOFF_RUN. Run 24 built the
-views from commit 63e2899 (release 1.3); their checksums are listed in run
-record 23, and every view of both levels is new, since the bank's outline
-changed. The netlists leave out taps and fillers.
+checkout had local changes, and the run given in HANDOFF_RUN. Run 27 built the
+views from commit 455af7d (release 1.4); their checksums are listed in run
+record 26, and every view of both levels is new, since both levels hold
+spares. The netlists leave out taps and fillers and hold the spares.
+
+A later ECO starts from this release's routed databases and synthesized
+netlists (build/bank/final.odb and synth.v, build/top/final.odb and synth.v), which
+are not handed off but rebuilt from the release commit. The flow is
+deterministic at the thread count that tools/tools.mk pins (4): a checkout of
+455af7d, with build/ empty, rebuilds both levels with make handoff, and the
+MANIFEST's checksums and those of the routed databases and DEFs listed in run
+record 26 must match before the ECO starts. Runs 26 and 27, built in two
+clean checkouts, gave the same checksums for every view but the top's merged
+GDS, whose records differ only in their dates.
 
 The SPEF files of the three corners hold the same extraction, because the
 platform has one set of extraction rules, so the corners differ in cell delay
@@ -618,19 +631,109 @@ loads that corner alone, since with several corners loaded the fast model took
 the slow clock-to-output. Both levels' timing models are written with
 test_mode at 0, so they serve func and bist, and the block's model takes the
 bank's model of the same corner. Shift, at 10 ns, is timed through them too
-and checked flat by the project's script (run 24, section 4.3). Every timing
+and checked flat by the project's script (run 27, section 4.3). Every timing
 model rests on the SRAMs' typical-only views, which the constraints derate by
 10%, so the timing models of both levels are estimates.
 
-12 Sign-Off Status and Known Weaknesses
+12 Spare Cells and Metal-Only ECOs
+==================================
+
+12.1 Spare Cells
+----------------
+
+Both levels hold spare cells in their base layers from release 1.4, so that a
+change of function can be made in metal alone on the base layers of any
+release from 1.4 on. The clusters, their contents and the rules that keep them
+are given in section 12.4 of the specification. The table gives them by level
+as built in run 26 (estimates for power).
+
+========================================  ==================  ==================
+Figure                                    tobago_bank         tobago_bpu
+========================================  ==================  ==================
+clusters                                  24 basic            8 status, 18 basic
+spare cells (ties included)               552                 766
+spare flops                               48                  68
+share of the level's standard cells       1.9%                3.3%
+spare area                                64.4 um2            89.5 um2
+largest reach from a register             16.0 um             15.3 um
+95th percentile of the reach              13.2 um             11.7 um
+fullest routing layer over a cluster      97.5% (M5)          80.7% (M5)
+spare flops' clock, against their leaf    -1.2 to +1.8 ps     -2.3 to +1.9 ps
+power of the spares                       40 uW               35 uW
+========================================  ==================  ==================
+
+The spare flops draw their clock's internal power (0.8 uW each), which is
+nearly all of the spares' power; the gates and ties only leak. Every spare
+flop is on the leaf of its nearest ungated register, so an ECO flop is timed
+like its neighbours. The spine's share is above 3% because its eight status
+clusters at the south end are sized for status page 2 (run record 25).
+
+make report-spares checks the spares at both levels on the build: the kinds
+and clusters, the reach of every register against 20 um, the ties of every
+input and the open outputs, the final database and netlist against the
+floorplan (every spare present, unchanged in cell, place and orientation, and
+fixed), and the global-route use over each cluster against 100% of the
+capacity that the router's adjustment leaves. make signoff runs it with the
+other own checks. The pictures of both levels mark the clusters
+(build/bank/bank_spares.png, build/top/top.png, build/top/spine.png).
+
+12.2 ECO Stage
+--------------
+
+A change is written as a patch against the repository, which the stage applies
+to a copy of the sources, so that the release's RTL and scripts stay as they
+are and make rebuilds the base from them. It starts from a routed level of a
+release build:
+
+    make eco ECO_PATCH="CHANGE.patch" ECO_LEVEL=top ECO_BASE=build
+
+The stage works in build/eco_top (or build/eco_bank) and runs these steps.
+
+1. The patched copy is synthesized with the release's synthesis script. This
+   is the ECO netlist.
+2. The ECO netlist is compared with the base's synthesized netlist, register
+   by register, by function. New registers and changed next states are the
+   points of the change. The patch is the logic between those points and nets
+   of the base that compute the same function (taps). A changed register
+   whose old next state implies the new one keeps its old D net and takes
+   only the difference through an OR.
+3. The patch is mapped onto the spare kinds alone, with no clock gate, several
+   times with different kinds barred. The mapping that the fewest clusters
+   near the patch can hold is kept and proved equal to the ECO netlist by a
+   miter of the base netlist with the patch.
+4. The router reads the base's routed database, puts each patch cell on the
+   free spare of its kind nearest its pins and improves the choice by moves
+   and swaps, cuts the ties, connects the pins, moves the changed registers'
+   D pins, and destroys and reroutes only the touched nets. Hold is checked at
+   the patch's ends, and a spare BUFx2 is wired in where an end would miss.
+   No cell is added, removed, resized or moved, and the stage fails if any
+   instance differs from the base in name, cell, place, orientation or status.
+5. Timing views, parasitics, timing reports and the GDS are written by the
+   release's own scripts.
+
+signoff/tobago_bpu_eco.toml is the sign-off configuration of an ECO at the
+top, with the specification's limits of the release. Its [frozen] table
+compares the result with the base's routed DEF and keeps the base layers, the
+pins, the outline, the ports and the clock tree, and the layers above the top
+signal layer (V7, M8, V8 and M9). M1 to M7 and V1 to V6 may change, since the
+router rewires the touched nets from their pin access up.
+
+An ECO flop uses a spare flop, whose SI and SE stay tied, so it is not
+scanned and is listed with its ECO. Spare flops run on the ungated clock, so
+an ECO register with an enable takes it in gates.
+
+The stage was rehearsed on status page 2, which the next release is to make,
+on the candidate build of release 1.4 (run record 25).
+
+13 Sign-Off Status and Known Weaknesses
 =======================================
 
-The block is signed off at release 1.3. The results of run 24, make signoff
-from a clean checkout of commit 63e2899 with the sign-off's release bars
+The block is signed off at release 1.4. The results of run 27, make signoff
+from a clean checkout of commit 455af7d with the sign-off's release bars
 (--release), are given below at each level. The sign-off command refuses
---record and --release in one run, so run 23, on commit 6093ed8 with the same
+--record and --release in one run, so run 26, on commit 71ef2bb with the same
 build inputs, wrote the 16 figures of the bank and 17 of the top to
-runs/signoff.csv first, and run 24 compared its own with them. The bank's die
+runs/signoff.csv first, and run 27 compared its own with them. The bank's die
 area is 11,188 um2 against the specification's 11,250 um2, and the top's
 51,594 um2 against 51,800 um2.
 
@@ -639,23 +742,38 @@ Level          Verdict       Passed  Open or failed
 =============  ============  ======  ==========================================
 tobago_bank    SIGNOFF PASS  29      none
 tobago_bpu     SIGNOFF PASS  30      none
-own checks     pass          7       none
+own checks     pass          8       none
 =============  ============  ======  ==========================================
 
 The own checks are scan shift, the four-state reset check, flat timing at both
-corners, BIST through every partition, capture through every collar, and the
-floorplan and scan rules at both levels, all on the final netlists. The top's
-check of its hardened bank passed, because the bank's run gave PASS. Flat
-timing gave +12.6 ps of hold slack at FF in every mode and +48.3 ps of setup
-slack at SS (section 4.3, estimates). The sign-off samples DRC windows, 36 of
-the bank's 126 and 108 of the top's 540; the draws with seeds 1 to 4 at each
-level are listed in run record 23. The sign-off's pending list holds no item.
-The known weaknesses are listed below.
+corners, BIST through every partition, capture through every collar, the
+floorplan and scan rules at both levels, and the spare report, all on the
+final netlists and databases. The top's check of its hardened bank passed,
+because the bank's run gave PASS. Flat timing gave +15.7 ps of hold slack at
+FF in every mode and +54.1 ps of setup slack at SS (section 4.3, estimates).
+The sign-off samples DRC windows, 36 of the bank's 126 and 108 of the top's
+540; the draws with seeds 1 to 4 at each level are listed in run record 26.
+The sign-off's pending list holds no item. The known weaknesses are listed
+below.
 
-- The bank's setup slack is +70.4 ps, against +90.5 ps in releases 1.1 and
-  1.2. On the smaller outline the routes that cross the macro columns fill
-  M6 over the middle column to 97.2% at global route (91.1% before), so the
-  shorter wires gave no margin back (run record 22).
+- The top's setup slack is +59.2 ps, against +66.3 ps in release 1.3. Its
+  worst path is the reset input's maximum delay, which counts from the clock
+  of the register that the port delays take as their reference (section 4.3).
+- An ECO changes every signal layer from M1 to M7, and its flops are not
+  scanned (section 12.2). The ECO stage was rehearsed with the sign-off's
+  frozen, routing, design, equiv, rtl, slack and drc checks only, and no
+  sign-off configuration exists for an ECO of the bank.
+- The spine's spares are 3.3% of its cells, above the 3% usually planned,
+  because the status clusters carry the kinds that status page 2 needs twice
+  over, and the bank's clusters lie under global-route use of up to 97.5% of
+  the capacity that the router's adjustment leaves (run record 25).
+- The ASAP7 tie cells carry markers of two rules that the sign-off does not
+  judge, LIG.LISD.S.7 and V0.S.1, in their own layouts (ten in each tie cell,
+  the same in every one drawn), so every cluster has them.
+- The bank's setup slack is +73.9 ps, against +90.5 ps in releases 1.1 and
+  1.2. On the smaller outline of release 1.3 the routes that cross the macro
+  columns fill M6 over the middle column to 97.2% at global route (run record
+  22).
 - The mutant checks caught 28 of 30 and 17 of 20 mutants in the bank (93.3%
   and 85%, against 85% and 70%) and 28 of 30 and 19 of 20 at the top (93.3%
   and 95%). The bank's survivors are a reset term of the flush that the reset

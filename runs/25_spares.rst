@@ -165,6 +165,43 @@ limit is 100% of that capacity.
 
 Trial 5 is the build of run 26 and run 27 (the same checksums).
 
+The table gives the global-route use over each of the bank's clusters on that
+build (make report-spares, section 6: the database after repair at global
+route routed globally again, use over the capacity that the 25% adjustment
+leaves, over each cluster's box grown by 2 um). Bands run from south (c00 to
+c03) to north (c20 to c23).
+
+=======  =====================  =====  =====  =====  =====  =====
+Cluster  Place                  M2     M3     M4     M5     M6
+=======  =====================  =====  =====  =====  =====  =====
+c00      west channel           63.6%  82.4%  61.0%  83.8%  69.1%
+c01      south of T0            75.1%  63.2%  80.9%  67.1%  88.2%
+c02      logic, west            65.2%  78.6%  77.2%  81.5%  85.9%
+c03      logic, east            70.1%  68.3%  64.9%  71.8%  62.7%
+c04      west channel           62.8%  96.7%  57.2%  95.9%  65.7%
+c05      south of T0            67.3%  92.1%  74.0%  92.2%  81.2%
+c06      logic, west            68.7%  92.2%  73.7%  94.2%  82.4%
+c07      logic, east            66.4%  93.3%  59.8%  94.7%  59.6%
+c08      west channel           63.5%  92.9%  54.7%  91.3%  69.1%
+c09      channel beside T0      64.1%  95.2%  61.7%  93.2%  75.8%
+c10      logic, west            59.1%  96.1%  58.6%  96.6%  64.0%
+c11      logic, east            69.2%  88.2%  57.3%  90.5%  59.4%
+c12      west channel           66.3%  92.6%  55.3%  91.9%  66.6%
+c13      channel beside T0      71.2%  97.0%  61.2%  97.5%  72.7%
+c14      logic, west            63.3%  96.0%  54.8%  97.4%  63.9%
+c15      logic, east            79.1%  90.0%  65.0%  92.7%  60.3%
+c16      west channel           63.7%  91.4%  59.4%  91.7%  65.3%
+c17      north of T0            74.7%  75.3%  84.2%  80.4%  86.7%
+c18      logic, west            78.3%  83.8%  82.0%  84.4%  87.0%
+c19      logic, east            70.4%  54.5%  54.9%  59.7%  54.7%
+c20      west channel           62.7%  56.7%  53.7%  57.7%  58.1%
+c21      north of T0            64.7%  68.8%  66.5%  69.7%  76.5%
+c22      logic, west            74.4%  78.3%  88.9%  81.6%  93.5%
+c23      logic, east            66.4%  56.7%  65.4%  62.1%  70.1%
+=======  =====================  =====  =====  =====  =====  =====
+
+In the spine no layer over a cluster is above 80.7%.
+
 Sign-off checks on the spares
 =============================
 

@@ -63,6 +63,24 @@ b0f059a+  top      routed, sign-off      +38.9 ps    +38.9 ps   0          +20.0
 63e2899   bank     routed, sign-off      +70.4 ps    +70.9 ps   0          +13.4     0         0      3,996.9     23
 63e2899   top      routed, sign-off      +66.3 ps    +66.3 ps   0          +17.5     0         0      3,267.2     23
 63e2899   both     flat, own script      +48.3 ps    +48.3 ps   0          +12.6     n/a       n/a    n/a         23
+3e077a6+  bank     routed (trial 1)      +76.3 ps    +96.3 ps   0          +12.9     0         0      n/a         25
+3e077a6+  top      routed (trial 1)      +38.8 ps    +38.8 ps   0          +17.0     0         0      3,333.5     25
+3e077a6+  bank     routed (trial 2)      +54.1 ps    +43.1 ps   0          +15.7     0         0      4,118.2     25
+3e077a6+  top      routed (trial 2)      +43.3 ps    +43.3 ps   0          +15.8     0         0      3,378.7     25
+3e077a6+  top      routed (trial 3)      +56.3 ps    +56.3 ps   0          +18.4     0         0      3,376.9     25
+3e077a6+  bank     routed, sign-off      +73.9 ps    +73.9 ps   0          +15.0     0         0      4,118.2     25
+3e077a6+  top      routed, sign-off      +57.6 ps    +57.6 ps   0          +17.7     0         0      3,376.9     25
+3e077a6+  both     flat, own script      +54.1 ps    +54.1 ps   0          +15.7     n/a       n/a    n/a         25
+3e077a6+  bank     routed (trial 4)      +41.6 ps    +35.2 ps   0          +12.6     0         0      n/a         25
+3e077a6+  top      routed (trial 4)      +30.4 ps    +30.4 ps   0          +14.8     0         0      3,548.8     25
+3e077a6+  top      routed (trial 5)      +64.7 ps    +64.7 ps   0          +17.1     0         0      3,396.5     25
+ed44218+  top      ECO, sign-off         +55.8 ps    n/a        0          +16.7     0         0      n/a         25
+71ef2bb   bank     routed, sign-off      +73.9 ps    +73.9 ps   0          +15.0     0         0      4,118.2     26
+71ef2bb   top      routed, sign-off      +59.2 ps    +59.2 ps   0          +16.7     0         0      3,396.5     26
+71ef2bb   both     flat, own script      +54.1 ps    +54.1 ps   0          +15.7     n/a       n/a    n/a         26
+455af7d   bank     routed, sign-off      +73.9 ps    +73.9 ps   0          +15.0     0         0      4,118.2     26
+455af7d   top      routed, sign-off      +59.2 ps    +59.2 ps   0          +16.7     0         0      3,396.5     26
+455af7d   both     flat, own script      +54.1 ps    +54.1 ps   0          +15.7     n/a       n/a    n/a         26
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
 
 b0f059a+ is trial A of run 20: the outline, pins and checks of 6473282 with the
@@ -77,3 +95,10 @@ sign-off row is T3, which equal 6093ed8 but for comments; their sign-off
 rows ran the timing and layout groups alone (--only). From run 22 on the bank
 is 85.968 x 130.140 um (11,188 um2) and the top 198.018 x 260.550 um
 (51,594 um2); B1 was 86.832 x 127.980 um and T2 196.452 x 260.550 um.
+
+3e077a6+ marks the trials of run 25, scratch changes on 3e077a6 that became
+commits e53715b and 71ef2bb; its sign-off and flat rows are trial 3, whose
+sign-off rows ran the timing and layout groups alone (--only). Trial 5 is the
+build of runs 26 and 27. ed44218+ is the rehearsal of the metal-only ECO on
+that build with the branch's patch of status page 2, which does not land; its
+sign-off row ran frozen, design, routing, equiv, rtl, slack and drc alone.
