@@ -310,5 +310,6 @@ What was not run
 The ECO's bench, gatesim, coverage, mutants, structure, crossings,
 electrical, clocks and the other layout checks were not run, and DRC covered
 the sign-off's 108 windows, 17 of them over the patch. The branch's RTL and
-testbench patches do not land, so the rehearsal is rebuilt only from that
-branch. The 16 new registers are not scanned.
+testbench patches do not land, so the repository cannot rebuild the
+rehearsal; the next release will carry the change as its own patch. The 16
+new registers are not scanned.
