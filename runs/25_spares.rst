@@ -200,7 +200,10 @@ c22      logic, west            74.4%  78.3%  88.9%  81.6%  93.5%
 c23      logic, east            66.4%  56.7%  65.4%  62.1%  70.1%
 =======  =====================  =====  =====  =====  =====  =====
 
-In the spine no layer over a cluster is above 80.7%.
+In the spine no layer over a cluster is above 80.7%. The picture
+runs/25_spine_south.png shows the spine's south end on that build with the
+status clusters c00 to c07 marked, and runs/bank.png and runs/top.png show
+every cluster of each level.
 
 Sign-off checks on the spares
 =============================
