@@ -211,11 +211,40 @@ Page  Bits     Field
 1     [15:8]   stale repair count
 1     [23:16]  claim count
 1     [31:24]  0
-2     [31:0]   0
+2     [7:0]    misprediction count (type 1 updates accepted), from release 1.5
+2     [15:8]   no-allocation count (type 1 updates accepted whose candidate is 0,
+               not 1 to 6, or disabled in the cycle of acceptance), from release 1.5
+2     [31:16]  0
 3     [31:0]   0
 ====  =======  ==================================================================
 
 Reset clears every flag and count and sets the enables to 1.
+
+4.5 Status Page 2 at the Ports
+------------------------------
+
+Page 2 is seen at the ports as below wherever an update meets another event.
+Edges are numbered as in the Tobago-BPU specification (sections 8 and 10.2).
+
+- Status request after an update. A type 3 request for page 2 accepted at edge
+  S > U reports the update accepted at edge U. So a request accepted in the cycle
+  right after the update (S = U+1), or two or three cycles after, includes it.
+- Held update. A type 1 packet held with upd_valid = 1 while upd_ready = 0 is
+  accepted once, at the first edge at which upd_ready is 1, and counts once.
+- Enable boundary. A configuration packet accepted at edge C writes the enables
+  at edge C+2. A type 1 update accepted at edge C+1 or earlier is judged with the
+  old enables, and one accepted at C+2 or later with the new ones.
+- Saturation. Each count stops at 255 on its own, and the other count keeps
+  stepping. A count at 255 stays there until reset.
+- Reset. Reset clears both counts, including an update accepted at edges 1 to 3
+  of the reset sequence, which is lost. A page 2 request accepted
+  at the first edge at which upd_ready is 1 after reset reads 0.
+- BIST. upd_ready is 0 from edge C+1 of the BIST configuration packet until the
+  run ends, so no update is accepted and no count moves during the run. Updates
+  accepted before edge C+1 are counted even when BIST discards their commands, and
+  BIST never clears the counts.
+- Other packet types. Type 0 updates, configuration and status packets never
+  move either count.
 
 5 Bank Command
 ==============

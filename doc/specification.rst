@@ -518,6 +518,34 @@ A configuration packet may set the enable write, aging and BIST bits together. T
 enables are always written. When the BIST bit is set, BIST runs and the aging bit
 is ignored, because BIST leaves every useful bit at 0.
 
+8.5 Update Counts
+-----------------
+
+From release 1.5, status page 2 holds two counts of the branch updates with
+misprediction (type 1). Release 1.5 adds them to the routed base of release 1.4
+as a metal-only ECO (section 12.5), and page 2 reads 0 in release 1.4.
+
+==========================  =======  ======================================================
+Count                       Bits     Increments for every type 1 update accepted at edge U
+==========================  =======  ======================================================
+misprediction count         [7:0]    always
+no-allocation count         [15:8]   when its allocation candidate is 0 or not 1 to 6, or
+                                     the candidate's table is disabled in cycle U
+==========================  =======  ======================================================
+
+Bits [31:16] of page 2 are 0. An update is accepted when upd_valid and upd_ready
+are both 1 at a rising edge. Each count increments at edge U+1, saturates at 255
+and is cleared by reset alone. The no-allocation count follows the same decision
+that sets the command's alloc_table (section 5.2), so an update counted there
+sends a command with alloc_table = 0, and every other type 1 update sends its
+candidate. The counts do not depend on the bank's later outcome, such as a
+useful bit that turns the allocation into a clear, or a command that BIST
+discards.
+
+The cases in which an update meets a status request, a held channel, an enable
+write, saturation, reset or BIST are given, as seen at the ports, in the
+Tobago-BPU interface document, section 4.5.
+
 9 Memory BIST and Initialization
 ================================
 
