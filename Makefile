@@ -233,6 +233,7 @@ FORCE:
 -include ci.mk
 -include checks.mk
 -include flow/eco/eco.mk
+-include flow/eco/base.mk
 
 # -----------------------------------------------------------------------------
 # Hand-off views
