@@ -1471,6 +1471,42 @@ def point_literal(graph, model, point, lookup):
 
 
 # -----------------------------------------------------------------------------
+# Highest routing layer of each net
+# -----------------------------------------------------------------------------
+# Vias count at their upper layer, so a net whose highest shape is a VIA56
+# reaches M6.
+def layers(arguments):
+    highest = {}
+    net = None
+    inside = False
+    with open(arguments.def_file) as stream:
+        for line in stream:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if not inside:
+                continue
+            if line.startswith("END NETS"):
+                break
+            text = line.strip()
+            if text.startswith("- "):
+                net = text.split()[1].replace("\\", "")
+                highest[net] = 0
+                continue
+            if net is None:
+                continue
+            for match in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER)\s+M(\d+)", text):
+                highest[net] = max(highest[net], int(match.group(1)))
+            for match in re.finditer(r"\b(?:VIA|via)(\d)_?(\d)", text):
+                highest[net] = max(highest[net], int(match.group(2)))
+    if not inside:
+        sys.exit(f"eco_patch: no NETS section in {arguments.def_file}")
+    with open(arguments.out, "w") as stream:
+        for name in sorted(highest):
+            stream.write(f"{name} {highest[name]}\n")
+
+
+# -----------------------------------------------------------------------------
 # Command line
 # -----------------------------------------------------------------------------
 def main():
@@ -1488,9 +1524,14 @@ def main():
     finish_parser.add_argument("--liberty", nargs="+", required=True)
     finish_parser.add_argument("--mapped", nargs="+", required=True)
     finish_parser.add_argument("--abc", default="yosys-abc")
+    layers_parser = commands.add_parser("layers")
+    layers_parser.add_argument("--def", dest="def_file", required=True)
+    layers_parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if arguments.command == "derive":
         derive(arguments)
+    elif arguments.command == "layers":
+        layers(arguments)
     else:
         finish(arguments)
 

@@ -18,6 +18,7 @@ ECO_BASE_BANK  := $(ECO_BASE)/bank
 ECO_OUT        := $(ECO)/out
 ECO_RUN        := $(ECO)/run
 ECO_SPARES     := flow/common/spares.tcl
+ECO_TOP_LAYER  ?= M5
 
 .PHONY: eco eco-patch eco-layout eco-views eco-timing eco-gds eco-signoff clean-eco
 
@@ -108,12 +109,20 @@ $(ECO)/patch/patch.tcl: $(ECO)/patch/patch_logic.v tools/eco_synth.tcl
 # -----------------------------------------------------------------------------
 eco-layout: $(ECO_OUT)/final.def
 
-$(ECO)/layout.hash: $(ECO)/patch/patch.tcl $(ECO)/start.def flow/eco/eco.tcl $(ECO_SPARES) $(SCENE_SETUP) $(TOP_SETUP) FORCE
+$(ECO)/net_layers.txt: $(ECO)/start.def scripts/eco_patch.py
+	python3 scripts/eco_patch.py layers --def $(ECO)/start.def --out $@
+
+$(ECO)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "top_layer $(ECO_TOP_LAYER)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/layout.hash: $(ECO)/patch/patch.tcl $(ECO)/start.def $(ECO)/net_layers.txt $(ECO)/settings.txt flow/eco/eco.tcl $(ECO_SPARES) $(SCENE_SETUP) $(TOP_SETUP) FORCE
 	$(stamp)
 
 $(ECO_OUT)/final.odb $(ECO_OUT)/final.def &: $(ECO)/layout.hash
 	mkdir -p $(ECO_OUT)
-	ECO_LEVEL=$(ECO_LEVEL) ECO_BASE_DB=$(ECO_BASE_LEVEL)/final.odb ECO_PATCH_TCL=$(ECO)/patch/patch.tcl ECO_OUT=$(ECO_OUT) \
+	ECO_LEVEL=$(ECO_LEVEL) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_NET_LAYERS=$(ECO)/net_layers.txt ECO_BASE_DB=$(ECO_BASE_LEVEL)/final.odb ECO_PATCH_TCL=$(ECO)/patch/patch.tcl ECO_OUT=$(ECO_OUT) \
 	BANK_LEF=$(ECO_BASE_BANK)/tobago_bank.lef BANK_LIBERTY=$(ECO_BASE_BANK)/tobago_bank_slow.lib \
 	BANK_LIBERTY_FAST=$(ECO_BASE_BANK)/tobago_bank_fast.lib \
 	  $(PNR) -log $(ECO_OUT)/eco.log flow/eco/eco.tcl

@@ -28,6 +28,23 @@ define_mode_scenes $design $modes
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
+# ECO_TOP_LAYER keeps the change's nets at or below that layer, so that the
+# masks above it stay as the base has them. A tapped net that already runs
+# above it is swapped for a buffered copy of its signal that does not.
+set eco_top_layer $top_layer
+if {[info exists ::env(ECO_TOP_LAYER)] && $::env(ECO_TOP_LAYER) ne ""} {
+  set eco_top_layer $::env(ECO_TOP_LAYER)
+}
+set ceiling [string range $eco_top_layer 1 end]
+set highest {}
+if {[info exists ::env(ECO_NET_LAYERS)]} {
+  set stream [open $::env(ECO_NET_LAYERS)]
+  while {[gets $stream line] >= 0} {
+    dict set highest {*}$line
+  }
+  close $stream
+}
+
 # Hold is kept to the margin that the release's repair at global route used,
 # because detailed routing took up to 16.5 ps from such estimates. A larger
 # ECO_HOLD_MARGIN exercises the spare buffers where no end misses.
@@ -298,6 +315,96 @@ if {[llength $all_anchors] == 0} {
 set middle [list \
   [expr {[tcl::mathop::+ {*}[lmap point $all_anchors {lindex $point 0}]] / [llength $all_anchors]}] \
   [expr {[tcl::mathop::+ {*}[lmap point $all_anchors {lindex $point 1}]] / [llength $all_anchors]}]]
+
+# -----------------------------------------------------------------------------
+# Taps below the ceiling
+# -----------------------------------------------------------------------------
+proc net_height {net} {
+  global highest
+  set name [$net getName]
+  if {![dict exists $highest $name]} {
+    error "eco: net $name has no routing layer on record"
+  }
+  return [dict get $highest $name]
+}
+
+proc buffer_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        return $inst
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# Every net of the buffer tree that carries the same signal
+proc buffer_tree {net} {
+  set root $net
+  set seen [list [$root getName]]
+  while {[set driver [buffer_driver $root]] ne ""} {
+    set root [[$driver findITerm A] getNet]
+    if {[$root getName] in $seen} {
+      break
+    }
+    lappend seen [$root getName]
+  }
+  set tree {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$current in $tree} {
+      continue
+    }
+    lappend tree $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+set swapped_taps {}
+dict for {name net} $existing {
+  if {[net_height $net] <= $ceiling} {
+    continue
+  }
+  set best ""
+  set best_cost ""
+  foreach copy [buffer_tree $net] {
+    if {[net_height $copy] > $ceiling || [$copy isSpecial] || [llength [$copy getBTerms]] > 0} {
+      continue
+    }
+    set point [net_driver_point $copy]
+    if {$point eq ""} {
+      continue
+    }
+    set cost [distance_sum {*}$point [list $middle]]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $copy
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    puts "eco: tapped net [$net getName] runs on M[net_height $net] and has no copy at or below $eco_top_layer"
+    continue
+  }
+  puts "eco: tap of $name moves from [$net getName] (M[net_height $net]) to its copy [$best getName] (M[net_height $best])"
+  lappend swapped_taps [list $name [$net getName] [$best getName]]
+  dict set existing $name $best
+  dict set anchors $name [list [net_driver_point $best]]
+}
 
 set chosen {}
 set waiting [dict keys $objects]
@@ -639,6 +746,22 @@ proc destroy_wires {names} {
   }
 }
 
+proc hold_low {names} {
+  global block eco_top_layer top_layer
+  if {$eco_top_layer eq $top_layer} {
+    return
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $name
+    }
+  }
+  set_net_routing -layers M2-$eco_top_layer [get_nets [lmap name $nets {string map {[ \\[ ] \\]} $name}]]
+}
+
+hold_low [concat $touched $created]
 destroy_wires $touched
 global_route -end_incremental
 
@@ -695,6 +818,7 @@ for {set round 0} {$round < $hold_buffers_per_end} {incr round} {
     reconnect $iterm [patch_net $delayed $cluster]
     lappend hold_buffers [list $spare_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
+  hold_low $touched
   destroy_wires $touched
   global_route -end_incremental
 }
