@@ -26,19 +26,49 @@ gds   = "$eco/out/tobago_bpu.gds"
 # Frozen base
 # -----------------------------------------------------------------------------
 # Every cell stays where the base placed it, fill and spares included, so
-# the change lies in wires and vias alone. The layers listed are those that
-# it must leave as they were. M1 to M7 and V1 to V6 are left out, because
-# the router rewires the tapped nets, the moved D pins and the spare pins on
-# them, from the pin-access vias on M1 up to the top signal layer M7.
+# the change lies in wires and vias alone. The change's nets are held at or
+# below M5, and a tapped net that runs higher is tapped on a buffered copy
+# that does not, so every mask from V5 up stays as the base has it. M1 to M5
+# and V1 to V4 are left out: the router rewires the tapped nets, the moved D
+# pins and the spare pins on them from the pin-access vias on M1 up to M5.
 [frozen]
 start  = "$eco/start.def"
 keep   = ["base_layers", "pins", "outline", "ports", "clock_tree"]
 layers = [
+  "V5",   # the change's nets stop at M5
+  "M6",
+  "V6",
+  "M7",   # top signal layer of the base
   "V7",   # only the power mesh's vias lie above the top signal layer
   "M8",   # power straps
   "V8",   # power vias between the straps
   "M9",   # power straps
 ]
+
+# A metal-only change adds, removes, resizes and moves no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Page 2 takes 123 spares, each with a new output net, and touches about 40
+# nets of the base (29 taps, 16 moved D pins, the clusters' tie nets). The
+# bound leaves room for a hold buffer at each of the 32 patch ends and no
+# more, so that a change that spreads beyond the patch fails.
+[[goal]]
+figure = "nets_rerouted"
+max = 200
 
 # -----------------------------------------------------------------------------
 # Modes
