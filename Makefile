@@ -245,22 +245,27 @@ HANDOFF_RUN   ?= unnamed
 
 # Merged GDS, abstract, Liberty at SS, TT and FF, final netlist, parasitics
 # per corner and constraints per mode of each level, with a manifest that
-# names the commit and the run.
-handoff: bank top
+# names the commit and the run. From release 1.5 the top's views are those of
+# the metal-only ECO on the rebuilt base of release 1.4.
+HANDOFF_TOP   := $(ECO_OUT)
+
+handoff: bank top eco
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bank $(HANDOFF)/top
 	cp $(BANK)/tobago_bank.gds $(BANK)/tobago_bank.lef $(BANK)/tobago_bank_final.v $(HANDOFF)/bank/
 	cp $(BANK)/tobago_bank_slow.lib $(BANK)/tobago_bank_typical.lib $(BANK)/tobago_bank_fast.lib $(HANDOFF)/bank/
 	cp $(BANK)/tobago_bank_slow.spef $(BANK)/tobago_bank_typical.spef $(BANK)/tobago_bank_fast.spef $(HANDOFF)/bank/
 	cp constraints/tobago_bank_func.sdc constraints/tobago_bank_bist.sdc constraints/tobago_bank_shift.sdc $(HANDOFF)/bank/
-	cp $(TOP)/tobago_bpu.gds $(TOP)/tobago_bpu.lef $(TOP)/tobago_bpu_final.v $(HANDOFF)/top/
-	cp $(TOP)/tobago_bpu_slow.lib $(TOP)/tobago_bpu_typical.lib $(TOP)/tobago_bpu_fast.lib $(HANDOFF)/top/
-	cp $(TOP)/tobago_bpu_slow.spef $(TOP)/tobago_bpu_typical.spef $(TOP)/tobago_bpu_fast.spef $(HANDOFF)/top/
-	cp $(TOP)/tobago_bpu_func.sdc $(TOP)/tobago_bpu_bist.sdc $(TOP)/tobago_bpu_shift.sdc $(HANDOFF)/top/
+	cp $(HANDOFF_TOP)/tobago_bpu.gds $(HANDOFF_TOP)/tobago_bpu.lef $(HANDOFF_TOP)/tobago_bpu_final.v $(HANDOFF)/top/
+	cp $(HANDOFF_TOP)/tobago_bpu_slow.lib $(HANDOFF_TOP)/tobago_bpu_typical.lib $(HANDOFF_TOP)/tobago_bpu_fast.lib $(HANDOFF)/top/
+	cp $(HANDOFF_TOP)/tobago_bpu_slow.spef $(HANDOFF_TOP)/tobago_bpu_typical.spef $(HANDOFF_TOP)/tobago_bpu_fast.spef $(HANDOFF)/top/
+	cp $(HANDOFF_TOP)/tobago_bpu_func.sdc $(HANDOFF_TOP)/tobago_bpu_bist.sdc $(HANDOFF_TOP)/tobago_bpu_shift.sdc $(HANDOFF)/top/
 	@commit=$$(git rev-parse --short=12 HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with local changes"; fi; \
 	{ echo "Tobago-BPU hand-off views"; \
 	  echo "commit  $$commit"; \
 	  echo "run     $(HANDOFF_RUN)"; \
+	  echo "top     metal-only ECO $(notdir $(ECO_PATCH)) on the base layers of release 1.4"; \
+	  echo "masks   the ECO changes $(ECO_MASKS) and keeps every other layer of release 1.4"; \
 	  echo "Timing views rest on the SRAMs' typical-only Liberty at every corner, so their figures are estimates."; \
 	  echo; \
 	  cd $(HANDOFF) && find bank top -type f | sort | xargs sha256sum; } > $(HANDOFF)/MANIFEST
@@ -269,17 +274,23 @@ handoff: bank top
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Both levels from a clean checkout to GDS, then the sign-off command at each
-# level, bank first, and the project's own checks. Every step runs, and the
-# target fails if any of them failed.
+# Both levels from a clean checkout to GDS, the check of the rebuilt base
+# against release 1.4, the ECO on that base, then the sign-off command on the
+# bank, the base top and the ECO's top, and the project's own checks on both
+# tops. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_ARGS  ?=
+OWN_CHECKS    := check-scan check-reset-x check-flat-timing check-bist-gate check-capture-gate \
+                 check-floorplan-bank check-floorplan-top report-spares
 
-signoff: handoff
+signoff:
 	@failed=0; \
+	$(MAKE) --no-print-directory bank top || exit 1; \
+	$(MAKE) --no-print-directory check-base || failed=1; \
+	$(MAKE) --no-print-directory handoff || exit 1; \
 	signoff run signoff/tobago_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/tobago_bpu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
-	$(MAKE) --no-print-directory -k check-scan check-reset-x check-flat-timing check-bist-gate check-capture-gate \
-	  check-floorplan-bank check-floorplan-top report-spares || failed=1; \
+	signoff run signoff/tobago_bpu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) check-eco-own || failed=1; \
 	test $$failed -eq 0

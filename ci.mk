@@ -31,13 +31,14 @@ TOP_PLACED_DEF     ?= build/top/detail.def
 
 CI_STEPS           := ci-function-bank \
                       ci-function-top \
+                      ci-function-eco \
                       ci-flow \
                       ci-early-bank \
                       ci-early-top \
                       ci-floorplan-bank \
                       $(if $(filter 1,$(CI_TOP_LAYOUT)),ci-floorplan-top)
 
-.PHONY: ci ci-function-bank ci-function-top ci-early-bank ci-early-top \
+.PHONY: ci ci-function-bank ci-function-top ci-function-eco ci-early-bank ci-early-top \
         ci-floorplan-bank ci-floorplan-top check-floorplan-bank check-floorplan-top \
         check-floorplan-faults
 
@@ -66,6 +67,11 @@ ci-function-bank:
 
 ci-function-top:
 	signoff run signoff/tobago_bpu.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/top_function
+
+# The ECO's patches go onto a copy of the sources, and the bench, with its
+# page 2 runs, runs on the patched RTL.
+ci-function-eco: build/eco_top/tobago_bpu.json
+	signoff run signoff/tobago_bpu_eco.toml --only design,bench -j $(CI_THREADS) --out $(CI_OUT)/eco_function
 
 # -----------------------------------------------------------------------------
 # Constraints on the placed bank and the synthesized top

@@ -20,7 +20,11 @@ ECO_RUN        := $(ECO)/run
 ECO_SPARES     := flow/common/spares.tcl
 ECO_TOP_LAYER  ?= M5
 
-.PHONY: eco eco-patch eco-layout eco-views eco-timing eco-gds eco-signoff clean-eco
+# Layers that the change rewires, found with the sign-off's frozen check
+# listing every layer; all others stay as the base has them.
+ECO_MASKS      := M1 V1 M2 V2 M3 V3 M4 V4 M5
+
+.PHONY: eco eco-patch eco-layout eco-views eco-timing eco-gds eco-signoff picture-eco clean-eco
 
 ifneq ($(filter eco eco-% $(ECO)/%,$(MAKECMDGOALS)),)
 ifeq ($(strip $(ECO_PATCH)),)
@@ -31,7 +35,7 @@ $(error eco: ECO_LEVEL is top or bank, not $(ECO_LEVEL))
 endif
 endif
 
-eco: eco-gds eco-views eco-timing
+eco: eco-gds eco-views eco-timing picture-eco
 
 # -----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -178,6 +182,17 @@ endif
 eco-views: $(ECO_VIEWS)
 
 eco-timing: $(ECO_TIMINGS) $(if $(filter top,$(ECO_LEVEL)),$(ECO_OUT)/timing_route.rpt)
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+# The open tool renders the spine's south end, with the used spares and the
+# change's nets marked.
+picture-eco: $(ECO_OUT)/eco_south.png
+
+$(ECO_OUT)/eco_south.png: $(ECO_OUT)/final.def flow/eco/picture.tcl
+	ECO_OUT=$(ECO_OUT) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/eco/picture.tcl \
+	  > $(ECO_OUT)/picture.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Sign-off of the ECO
