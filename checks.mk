@@ -46,16 +46,21 @@ require = @for file in $(1); do test -r $$file || { echo "$@: FAIL cannot read $
 # -----------------------------------------------------------------------------
 # Simulation models
 # -----------------------------------------------------------------------------
+# CHECK_SOURCE names another copy of the package, benches and models, such as
+# an ECO's patched copy. Left empty, they come from this checkout.
+CHECK_SOURCE        ?=
+source_root         := $(if $(CHECK_SOURCE),$(patsubst %/,%,$(CHECK_SOURCE))/)
+
 # The kit models its RVT cells alone. LVT and SLVT cells share their
 # functions, so copies renamed for them are simulated in their place. The
 # empty models stand for tap, filler and decap cells.
 CELL_MODEL_DIR      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS     := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v $(CELL_MODEL_DIR)/empty.v)
 CELL_MODELS         := $(CHECK_ROOT)/cells/asap7_cells.v
-MACRO_MODELS        := tb/macros/tobago_macro_fault_pkg.sv \
-                       tb/macros/fakeram_256x64.sv \
-                       tb/macros/fakeram7_256x32.sv
-GATE_SOURCES        := rtl/tobago_pkg.sv $(MACRO_MODELS) -v $(CELL_MODELS)
+MACRO_MODELS        := $(source_root)tb/macros/tobago_macro_fault_pkg.sv \
+                       $(source_root)tb/macros/fakeram_256x64.sv \
+                       $(source_root)tb/macros/fakeram7_256x32.sv
+GATE_SOURCES        := $(source_root)rtl/tobago_pkg.sv $(MACRO_MODELS) -v $(CELL_MODELS)
 
 $(CELL_MODELS): $(KIT_CELL_MODELS)
 	$(call require,$(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v)
@@ -88,7 +93,8 @@ endef
 # -----------------------------------------------------------------------------
 # The final netlists keep the chains stitched after the first placement, so
 # the stitch reports give their lengths. Their count must match the netlist.
-SCAN_BENCH          := tests/scan/scan_shift_check.sv
+SCAN_BENCH          := $(source_root)tests/scan/scan_shift_check.sv
+CHAIN_LENGTHS       := $(source_root)tests/scan/chain_lengths.tcl
 
 # The bench takes its chain count from the lengths, which match the netlist
 scan_settings = -G CHAINS=$$(wc -l < $(CHECK_OUT)/$(1).lengths) \
@@ -100,38 +106,40 @@ check-scan: check-scan-bank check-scan-top
 check-scan-bank: $(CELL_MODELS)
 	$(call require,$(BANK_FINAL_NETLIST) $(BANK_STITCH_REPORT))
 	@mkdir -p $(CHECK_OUT)
-	@tclsh tests/scan/chain_lengths.tcl $(CHECK_OUT)/scan_bank.lengths $(BANK_FINAL_NETLIST) $(BANK_STITCH_REPORT) > /dev/null
-	$(call gate_sim,scan_bank,$(SCAN_BENCH) tests/scan/tobago_bank_scan_tb.sv,$(BANK_FINAL_NETLIST),$(call scan_settings,scan_bank),$(SCAN_PASS))
+	@tclsh $(CHAIN_LENGTHS) $(CHECK_OUT)/scan_bank.lengths $(BANK_FINAL_NETLIST) $(BANK_STITCH_REPORT) > /dev/null
+	$(call gate_sim,scan_bank,$(SCAN_BENCH) $(source_root)tests/scan/tobago_bank_scan_tb.sv,$(BANK_FINAL_NETLIST),$(call scan_settings,scan_bank),$(SCAN_PASS))
 
 check-scan-top: $(CELL_MODELS)
 	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(BANK_STITCH_REPORT) $(TOP_STITCH_REPORT))
 	@mkdir -p $(CHECK_OUT)
-	@tclsh tests/scan/chain_lengths.tcl $(CHECK_OUT)/scan_top.lengths $(TOP_FINAL_NETLIST) $(BANK_STITCH_REPORT) $(TOP_STITCH_REPORT) 4 > /dev/null
-	$(call gate_sim,scan_top,$(SCAN_BENCH) tests/scan/tobago_bpu_scan_tb.sv,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST),$(call scan_settings,scan_top),$(SCAN_PASS))
+	@tclsh $(CHAIN_LENGTHS) $(CHECK_OUT)/scan_top.lengths $(TOP_FINAL_NETLIST) $(BANK_STITCH_REPORT) $(TOP_STITCH_REPORT) 4 > /dev/null
+	$(call gate_sim,scan_top,$(SCAN_BENCH) $(source_root)tests/scan/tobago_bpu_scan_tb.sv,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST),$(call scan_settings,scan_top),$(SCAN_PASS))
 
 # -----------------------------------------------------------------------------
 # Reset from X
 # -----------------------------------------------------------------------------
 RESET_PASS          := ^reset x: .* known for
+RESET_BANK_BENCH    ?= $(source_root)tests/reset/tobago_bank_reset_tb.sv
+RESET_TOP_BENCH     ?= $(source_root)tests/reset/tobago_bpu_reset_tb.sv
 
 check-reset-x: check-reset-x-bank-synth check-reset-x-bank-final \
                check-reset-x-top-synth check-reset-x-top-final
 
 check-reset-x-bank-synth: $(CELL_MODELS)
 	$(call require,$(BANK_SYNTH_NETLIST))
-	$(call gate_sim,reset_bank_synth,tests/reset/tobago_bank_reset_tb.sv,$(BANK_SYNTH_NETLIST),,$(RESET_PASS))
+	$(call gate_sim,reset_bank_synth,$(RESET_BANK_BENCH),$(BANK_SYNTH_NETLIST),,$(RESET_PASS))
 
 check-reset-x-bank-final: $(CELL_MODELS)
 	$(call require,$(BANK_FINAL_NETLIST))
-	$(call gate_sim,reset_bank_final,tests/reset/tobago_bank_reset_tb.sv,$(BANK_FINAL_NETLIST),,$(RESET_PASS))
+	$(call gate_sim,reset_bank_final,$(RESET_BANK_BENCH),$(BANK_FINAL_NETLIST),,$(RESET_PASS))
 
 check-reset-x-top-synth: $(CELL_MODELS)
 	$(call require,$(BANK_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST))
-	$(call gate_sim,reset_top_synth,tests/reset/tobago_bpu_reset_tb.sv,$(BANK_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST),,$(RESET_PASS))
+	$(call gate_sim,reset_top_synth,$(RESET_TOP_BENCH),$(BANK_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST),,$(RESET_PASS))
 
 check-reset-x-top-final: $(CELL_MODELS)
-	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
-	$(call gate_sim,reset_top_final,tests/reset/tobago_bpu_reset_tb.sv,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST),,$(RESET_PASS))
+	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(RESET_TOP_BENCH))
+	$(call gate_sim,reset_top_final,$(RESET_TOP_BENCH),$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST),,$(RESET_PASS))
 
 # -----------------------------------------------------------------------------
 # Flat timing
@@ -187,8 +195,9 @@ check-flat-timing-slow check-flat-timing-fast: check-flat-timing-%: $(if $(filte
 # testbench's BIST run starts March C- from a configuration packet, judges
 # status page 0 and the run's length against its model, and plants single
 # faults. The own bench then gives one macro of each bank a stuck bit at once.
-BIST_FAULTS         ?= tests/gate/bist_faults.txt
-BIST_FAULT_SOURCES  := rtl/tobago_pkg.sv $(MACRO_MODELS) -v $(CELL_MODELS)
+BIST_FAULTS         ?= $(source_root)tests/gate/bist_faults.txt
+BIST_FAULT_SOURCES  := $(source_root)rtl/tobago_pkg.sv $(MACRO_MODELS) -v $(CELL_MODELS)
+BENCH_SOURCES       := $(source_root)model/tobago_model.sv $(source_root)tb/tobago_tb.sv
 
 # $(call bist_sim,NAME,SOURCES,TOP,PLUSARGS,PASS LINE)
 # The testbench reports its faults as ERROR lines and ends with exit 0, so
@@ -211,7 +220,7 @@ check-bist-gate: check-bist-gate-bench check-bist-gate-macros
 
 check-bist-gate-bench: $(CELL_MODELS)
 	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
-	$(call bist_sim,bist_bench,$(GATE_SOURCES) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) model/tobago_model.sv tb/tobago_tb.sv,tobago_tb,+test=bist,^BENCH PASS)
+	$(call bist_sim,bist_bench,$(GATE_SOURCES) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(BENCH_SOURCES),tobago_tb,+test=bist,^BENCH PASS)
 	@echo "$@: BENCH PASS, BIST runs done after $$(awk '/^BIST done after/ { print $$4 }' $(CHECK_OUT)/bist_bench.log | paste -s -d ' ') cycles"
 
 # -----------------------------------------------------------------------------
@@ -224,12 +233,12 @@ check-bist-gate-bench: $(CELL_MODELS)
 # macros of each bank.
 check-capture-gate: $(CELL_MODELS)
 	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
-	$(call bist_sim,capture_bench,$(GATE_SOURCES) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) model/tobago_model.sv tb/tobago_tb.sv,tobago_tb,+test=capture,^BENCH PASS)
+	$(call bist_sim,capture_bench,$(GATE_SOURCES) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(BENCH_SOURCES),tobago_tb,+test=capture,^BENCH PASS)
 	@echo "$@: BENCH PASS, $$(grep -m 1 '^capture: .* predictions checked' $(CHECK_OUT)/capture_bench.log)"
 
 check-bist-gate-macros: $(CELL_MODELS)
 	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(BIST_FAULTS))
-	$(call bist_sim,bist_macros,$(BIST_FAULT_SOURCES) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) tests/gate/tobago_bpu_bist_tb.sv,tobago_bpu_bist_tb,+faults=$(BIST_FAULTS),^bist gate: .* reported exactly)
+	$(call bist_sim,bist_macros,$(BIST_FAULT_SOURCES) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(source_root)tests/gate/tobago_bpu_bist_tb.sv,tobago_bpu_bist_tb,+faults=$(BIST_FAULTS),^bist gate: .* reported exactly)
 	@echo "$@: $$(grep -m 1 '^bist gate: ' $(CHECK_OUT)/bist_macros.log)"
 
 # -----------------------------------------------------------------------------
@@ -476,13 +485,15 @@ SPARE_BANK_NETLIST  ?= $(SPARE_BANK_DIR)/final.v
 SPARE_TOP_NETLIST   ?= $(SPARE_TOP_DIR)/tobago_bpu_final.v
 SPARE_BANK_REPORT   ?= $(SPARE_BANK_DIR)/spares.rpt
 SPARE_TOP_REPORT    ?= $(SPARE_TOP_DIR)/spares.rpt
+SPARE_TOP_USED      ?=
 
 .PHONY: report-spares report-spares-bank report-spares-top check-spare-faults report-spare-clock
 
-# $(call spare_report,LEVEL,FLOORPLAN DATABASE,FINAL DATABASE,NETLIST,REPORT,GLOBAL ROUTE DATABASE)
-# The facts, logs and the script's output lie beside the report.
+# $(call spare_report,LEVEL,FLOORPLAN DATABASE,FINAL DATABASE,NETLIST,REPORT,GLOBAL ROUTE DATABASE[,ECO RECORD])
+# The facts, logs and the script's output lie beside the report. An ECO's
+# record of the spares it used makes them count as used.
 define spare_report
-	$(call require,$(2) $(3) $(4) $(6))
+	$(call require,$(2) $(3) $(4) $(6) $(7))
 	@mkdir -p $(dir $(5))
 	@rm -f $(5) $(basename $(5)).facts $(basename $(5)).out
 	@SPARE_FLOORPLAN_DB=$(2) SPARE_FINAL_DB=$(3) SPARE_GR_DB=$(6) SPARE_FACTS=$(basename $(5)).facts \
@@ -490,7 +501,7 @@ define spare_report
 	  > $(basename $(5))_dump.out 2>&1 || \
 	  { echo "$@: FAIL the spare facts were not written, see $(basename $(5))_dump.out"; exit 1; }
 	@python3 scripts/spare_report.py $(basename $(5)).facts $(5) --level $(1) --netlist $(4) \
-	  --reach $(SPARE_REACH_UM) --route-max $(SPARE_ROUTE_MAX_PCT) > $(basename $(5)).out 2>&1; \
+	  --reach $(SPARE_REACH_UM) --route-max $(SPARE_ROUTE_MAX_PCT) $(if $(7),--used $(7)) > $(basename $(5)).out 2>&1; \
 	status=$$?; \
 	sed 's/^/$@: /' $(basename $(5)).out; \
 	exit $$status
@@ -508,7 +519,7 @@ report-spares-bank:
 	$(call spare_report,bank,$(SPARE_BANK_DIR)/floorplan.odb,$(SPARE_BANK_FINAL_DB),$(SPARE_BANK_NETLIST),$(SPARE_BANK_REPORT),$(SPARE_BANK_GR_DB))
 
 report-spares-top:
-	$(call spare_report,top,$(SPARE_TOP_DIR)/floorplan.odb,$(SPARE_TOP_FINAL_DB),$(SPARE_TOP_NETLIST),$(SPARE_TOP_REPORT),$(SPARE_TOP_GR_DB))
+	$(call spare_report,top,$(SPARE_TOP_DIR)/floorplan.odb,$(SPARE_TOP_FINAL_DB),$(SPARE_TOP_NETLIST),$(SPARE_TOP_REPORT),$(SPARE_TOP_GR_DB),$(SPARE_TOP_USED))
 
 # Each case is a copy of the bank's final database with one spare removed,
 # one resized or one cluster moved 40 um, or the bank's own databases held to

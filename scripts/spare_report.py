@@ -5,9 +5,11 @@
 # =============================================================================
 #
 # Usage: spare_report.py FACTS REPORT --level bank --netlist FINAL.v [--reach 20.0]
-#                        [--route-max 100.0]
+#                        [--route-max 100.0] [--used ECO_SPARES.rpt]
 # Reads FACTS of scripts/spare_dump.tcl and the final netlist, and writes
 # REPORT. Exits 1 when a rule is broken or an input cannot be read.
+# With --used, the final database is an ECO's, and the spares named in its
+# record count as used.
 
 import argparse
 import math
@@ -15,7 +17,7 @@ import re
 import statistics
 import sys
 import textwrap
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 SECTIONS = ["placed", "design", "spares", "cells", "global_route"]
 RECIPE = {"inv1": "INVx1", "inv2": "INVx2", "buf2": "BUFx2", "buf4": "BUFx4",
@@ -367,6 +369,153 @@ def check_placement(placed, final, netlist, dbu, problems):
 
 
 # -----------------------------------------------------------------------------
+# Spares used by an ECO
+# -----------------------------------------------------------------------------
+# The record counts the spares by cluster and kind, then lists each with the
+# object it holds, and hold buffers on lines of their own.
+def read_used(path):
+    try:
+        with open(path) as file:
+            lines = file.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    record = {"path": path, "spares": {}, "counts": Counter()}
+    part = None
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words:
+            continue
+        if words == ["cluster", "spares", "used", "by", "kind"]:
+            part = "counts"
+        elif words == ["spare", "kind", "cluster", "object"]:
+            part = "list"
+        elif part == "counts" and len(words) >= 3 and len(words) % 2 == 1 and all(w.isdigit() for w in words[2::2]):
+            for kind, count in zip(words[1::2], words[2::2]):
+                record["counts"][(words[0], kind)] += int(count)
+        elif part == "list" and (len(words) == 4 or (len(words) == 5 and words[:2] == ["hold", "buffer"])):
+            if len(words) == 4:
+                name, kind, cluster, held = words
+            else:
+                name = words[2]
+                parsed = parse_name(name)
+                if parsed is None or words[3] != "before":
+                    fail(f"{path}:{number}: cannot read '{line.strip()}'")
+                kind, cluster, held = parsed["kind"], parsed["cluster"], f"hold buffer before {words[4]}"
+            if name in record["spares"]:
+                fail(f"{path}:{number}: {name} is listed twice")
+            record["spares"][name] = {"kind": kind, "cluster": cluster, "object": held}
+        else:
+            fail(f"{path}:{number}: cannot read '{line.strip()}'")
+    if not record["spares"]:
+        fail(f"{path} lists no spare")
+    return record
+
+
+# A tie cell is never used. Another spare is connected once an input other
+# than its clock leaves its own cluster's tie nets or its output drives a load.
+def connected(parsed, spare):
+    own = {f"spare_c{parsed['cluster']}_low", f"spare_c{parsed['cluster']}_high"}
+    for pin in spare["pins"]:
+        if pin["direction"] == "output":
+            if pin["loads"] > 0:
+                return True
+        elif pin["pin"] != "CLK" and pin["net"] not in own:
+            return True
+    return False
+
+
+def check_use(spares, kinds, record, problems):
+    listed = Counter()
+    for name, entry in record["spares"].items():
+        if not entry["object"].startswith("hold buffer"):
+            listed[(entry["cluster"], entry["kind"])] += 1
+    for key in sorted(set(listed) | set(record["counts"])):
+        if listed[key] != record["counts"][key]:
+            problems.append(("eco", f"the record counts {record['counts'][key]} {key[1]} in cluster {key[0]} "
+                                    f"but lists {listed[key]}"))
+
+    used = {}
+    for name, entry in record["spares"].items():
+        parsed = kinds.get(name)
+        if name not in spares:
+            problems.append(("eco", f"{name} is in the ECO's record but not in the final database"))
+            continue
+        if parsed is None:
+            continue
+        if parsed["tie"]:
+            problems.append(("eco", f"{name} is a tie cell, which the ECO's record lists as used"))
+            continue
+        if (entry["kind"], entry["cluster"]) != (parsed["kind"], parsed["cluster"]):
+            problems.append(("eco", f"{name} is recorded as {entry['kind']} of cluster {entry['cluster']}"))
+        used[name] = entry
+        if not connected(parsed, spares[name]):
+            problems.append(("eco", f"{name} is in the ECO's record, but its inputs are all tied "
+                                    "and its output drives nothing"))
+            continue
+        low = f"spare_c{parsed['cluster']}_low"
+        for pin in spares[name]["pins"]:
+            label = f"{name}/{pin['pin']}"
+            if pin["direction"] == "output" and pin["loads"] == 0:
+                problems.append(("eco", f"{label} drives nothing, though {name} is used"))
+            elif pin["pin"] == "CLK" and (pin["net"] is None or pin["type"] != "CLOCK" or pin["net"].startswith("spare_c")):
+                problems.append(("eco", f"{label} is on {pin['net'] or 'no net'} ({pin['type']}), not a clock net"))
+            elif pin["pin"] == "SE" and pin["net"] != low:
+                problems.append(("eco", f"{label} is on {pin['net'] or 'no net'}, not {low}, "
+                                        "so the flop need not capture D"))
+
+    unlisted = set()
+    for name, parsed in kinds.items():
+        if name in record["spares"] or parsed["tie"] or name not in spares:
+            continue
+        if connected(parsed, spares[name]):
+            unlisted.add(name)
+            problems.append(("eco", f"{name} is connected in the final database, "
+                                    "but the ECO's record does not list it"))
+    return {"used": used, "judged": set(used) | unlisted}
+
+
+def inventory(facts, kinds, use, limit):
+    spares = facts["spares"]
+    free = {name: parsed for name, parsed in kinds.items() if name not in use["used"]}
+    free_clusters = clusters_of(spares, free)
+    rows_kind = []
+    for kind in RECIPE:
+        cells = sum(1 for parsed in kinds.values() if parsed["kind"] == kind)
+        used = sum(1 for name in use["used"] if kinds[name]["kind"] == kind)
+        rows_kind.append((kind, cells, used, cells - used))
+    rows_cluster = []
+    for number in clusters_of(spares, kinds):
+        logic = [name for name, parsed in kinds.items() if parsed["cluster"] == number and not parsed["tie"]]
+        used = [name for name in logic if name in use["used"]]
+        flops = [name for name in logic if kinds[name]["kind"] == "flop" and name not in use["used"]]
+        lacking = sorted(set(RECIPE) - free_clusters[number]["kinds"]) if number in free_clusters else sorted(RECIPE)
+        rows_cluster.append((f"c{number}", len(logic), len(used), len(logic) - len(used), len(flops),
+                             "yes" if not lacking else "no, lacks " + ",".join(lacking)))
+    scratch = []
+    reach = check_reach(facts["registers"], free_clusters, limit, facts["dbu"], scratch)
+    return {"kinds": rows_kind, "clusters": rows_cluster, "reach": reach}
+
+
+def eco_flops(facts, kinds, use):
+    rows = []
+    for name in sorted(use["used"], key=lambda name: use["used"][name]["object"]):
+        if kinds[name]["kind"] != "flop":
+            continue
+        nets = {pin["pin"]: pin for pin in facts["spares"][name]["pins"]}
+        held = use["used"][name]["object"]
+        held = held[len("flop:"):] if held.startswith("flop:") else held
+        low, high = f"spare_c{kinds[name]['cluster']}_low", f"spare_c{kinds[name]['cluster']}_high"
+        scanned = "no" if nets.get("SE", {}).get("net") == low and nets.get("SI", {}).get("net") in (low, high) else "yes"
+        rows.append((name, held, nets.get("SE", {}).get("net") or "-", nets.get("SI", {}).get("net") or "-",
+                     sum(pin["loads"] for pin in nets.values() if pin["direction"] == "output"), scanned))
+    registers = len(facts["registers"])
+    scan = sum(1 for name, master, box in facts["registers"] if master.startswith("SDF"))
+    unscanned = sum(1 for row in rows if row[5] == "no")
+    return {"rows": rows, "registers": registers, "scan": scan, "unscanned": unscanned,
+            "share": 100.0 * unscanned / max(registers + len(rows), 1)}
+
+
+# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 def table(rows, header, aligns):
@@ -378,16 +527,19 @@ def table(rows, header, aligns):
     return [line(header), "  " + "  ".join("-" * width for width in widths)] + [line(row) for row in rows]
 
 
-def write_report(args, facts, kinds, clusters, reach, ties, placement, netlist, route, problems):
+def write_report(args, facts, kinds, clusters, reach, ties, placement, netlist, route, problems, use=None):
     dbu = facts["dbu"]
     spares = facts["spares"]
     um = lambda value: f"{value / dbu:.3f}"
     area = lambda box: (box[2] - box[0]) * (box[3] - box[1]) / dbu / dbu
-    lines = [f"Spare cells of the {args.level}", "",
+    lines = [f"Spare cells of the {args.level}" + (" after the ECO" if use else ""), "",
              f"  final database      {facts['final']}",
              f"  floorplan database  {facts['floorplan']}",
              f"  final netlist       {args.netlist}",
-             f"  global route        {facts['route']['database']}", ""]
+             f"  global route        {facts['route']['database']}"]
+    if use:
+        lines.append(f"  ECO record          {args.used}")
+    lines.append("")
 
     lines += ["1. Spares by kind", ""]
     by_kind = defaultdict(lambda: [set(), 0, 0.0])
@@ -440,6 +592,8 @@ def write_report(args, facts, kinds, clusters, reach, ties, placement, netlist, 
         lines += table(rows, ("farthest registers", "master", "um", "cluster"), "<<><") + [""]
 
     lines += ["4. Ties and outputs", ""]
+    if use:
+        lines += ["  The spares that the ECO used are judged in section 7.", ""]
     rows = [(kind, count) for kind, count in ties.items()]
     rows.append(("problems", sum(1 for section, text in problems if section == "ties")))
     lines += table(rows, ("pins", "count"), "<>") + [""]
@@ -462,6 +616,9 @@ def write_report(args, facts, kinds, clusters, reach, ties, placement, netlist, 
             f"every gcell ({gcell}) that overlaps it. A layer's use is the router's usage over its "
             f"capacity after adjustment, summed over those gcells, and counts what blockages take.")
     lines += textwrap.wrap(text, 86, initial_indent="  ", subsequent_indent="  ")
+    if use:
+        lines += ["  The ECO routes its nets in detail and leaves this database as it is, so these",
+                  "  figures are the base's and leave out the ECO's wires."]
     lines += [f"  No layer over a cluster may exceed {args.route_max:g} %.", ""]
     percent = lambda value: "-" if value is None else f"{value:.1f}"
     rows = [(f"c{number}", figure["gcells"], *[percent(value) for value in figure["use"]],
@@ -484,10 +641,12 @@ def write_report(args, facts, kinds, clusters, reach, ties, placement, netlist, 
         lines.append("  none")
     lines.append("")
 
-    lines += ["7. Problems", ""]
+    if use:
+        lines += eco_sections(args, facts, kinds, use)
+    lines += [f"{10 if use else 7}. Problems", ""]
     lines += [f"  {section:<10} {text}" for section, text in problems] or ["  none"]
     lines.append("")
-    lines.append(f"spares {args.level}: {verdict(args, reach, route, len(spares), len(clusters), problems)}")
+    lines.append(f"spares {args.level}: {verdict(args, reach, route, len(spares), len(clusters), problems, use)}")
 
     try:
         with open(args.report, "w") as file:
@@ -496,13 +655,64 @@ def write_report(args, facts, kinds, clusters, reach, ties, placement, netlist, 
         fail(f"cannot write {args.report}: {error.strerror}")
 
 
-def verdict(args, reach, route, spares, clusters, problems):
+def eco_sections(args, facts, kinds, use):
+    lines = ["7. Use by the ECO", ""]
+    used = use["used"]
+    flops = sum(1 for name in used if kinds[name]["kind"] == "flop")
+    held = sum(1 for entry in used.values() if entry["object"].startswith("hold buffer"))
+    lines += table([("used", len(used)), ("flops", flops), ("gates", len(used) - flops - held),
+                    ("hold buffers", held), ("connected but not recorded", len(use["judged"]) - len(used))],
+                   ("spares", "count"), "<>")
+    lines += ["", "  A used spare keeps its name, master and place. Its output must drive a load,",
+              "  and a used flop keeps SE on its cluster's low tie net so that it captures D.", ""]
+
+    stock = inventory(facts, kinds, use, args.reach)
+    lines += ["8. Inventory after the ECO", "", "  Tie cells are left out.", ""]
+    lines += table(stock["kinds"], ("kind", "cells", "used", "free"), "<>>>") + [""]
+    lines += table(stock["clusters"], ("cluster", "cells", "used", "free", "free flops", "every kind free"),
+                   "<>>>><") + [""]
+    complete = sum(1 for row in stock["clusters"] if row[5] == "yes")
+    lines.append(f"  Clusters with every kind still free  {complete:6d} of {len(stock['clusters'])}")
+    if stock["reach"]:
+        lines.append(f"  Largest reach to one of them         {stock['reach']['largest']:6.2f} um "
+                     f"(limit {args.reach:.1f} um, not judged here)")
+        lines.append(f"  95th percentile                      {stock['reach']['p95']:6.2f} um")
+    lines.append("")
+
+    figures = eco_flops(facts, kinds, use)
+    lines += ["9. The ECO's flops", ""]
+    if figures["rows"]:
+        lines += table(figures["rows"], ("spare", "register", "SE", "SI", "loads", "on a chain"), "<<<<><") + [""]
+    else:
+        lines += ["  none", ""]
+    total = figures["registers"] + len(figures["rows"])
+    lines += table([("registers that are not spares", figures["registers"]),
+                    ("  of them scan flops", figures["scan"]),
+                    ("flops of the ECO", len(figures["rows"])),
+                    ("  of them on no chain", figures["unscanned"]),
+                    ("flops after the ECO", total),
+                    ("share on no chain", f"{figures['share']:.2f} %")], ("flops of the level", "count"), "<>")
+    lines.append("")
+    return lines
+
+
+def eco_summary(facts, kinds, use):
+    figures = eco_flops(facts, kinds, use)
+    logic = sum(1 for parsed in kinds.values() if not parsed["tie"])
+    used = len(use["used"])
+    return (f"ECO used {used} spares ({len(figures['rows'])} flops) and left {logic - used} free, "
+            f"and its {figures['unscanned']} flops on no chain are {figures['share']:.2f} % of the level's "
+            f"{figures['registers'] + len(figures['rows'])} flops")
+
+
+def verdict(args, reach, route, spares, clusters, problems, use=None):
     if problems:
         count = f"{len(problems)} problem" + ("s" if len(problems) > 1 else "")
         return f"FAIL {count}, see {args.report}"
     fullest = max(figure["fullest"][1] for figure in route.values())
     return (f"PASS {spares} spares in {clusters} clusters, "
-            f"largest reach {reach['largest']:.2f} um of {args.reach:.1f}, "
+            + (f"{len(use['used'])} used by the ECO, " if use else "")
+            + f"largest reach {reach['largest']:.2f} um of {args.reach:.1f}, "
             f"fullest global route {fullest:.1f} % of {args.route_max:g}")
 
 
@@ -514,6 +724,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--reach", type=float, default=20.0)
     parser.add_argument("--route-max", type=float, default=100.0)
+    parser.add_argument("--used")
     args = parser.parse_args()
 
     facts = load(args.facts)
@@ -522,16 +733,24 @@ def main():
     kinds = check_names(facts["spares"], problems)
     clusters = clusters_of(facts["spares"], kinds)
     reach = check_reach(facts["registers"], clusters, args.reach, facts["dbu"], problems)
-    ties = check_ties(facts["spares"], kinds, problems)
+    use = None
+    if args.used:
+        use = check_use(facts["spares"], kinds, read_used(args.used), problems)
+        unused = {name: parsed for name, parsed in kinds.items() if name not in use["judged"]}
+        ties = check_ties(facts["spares"], unused, problems)
+    else:
+        ties = check_ties(facts["spares"], kinds, problems)
     placement = check_placement(facts["placed"], facts["spares"], netlist, facts["dbu"], problems)
     route = check_route(facts["route"], clusters, args.level, args.route_max, facts["dbu"], problems)
-    write_report(args, facts, kinds, clusters, reach, ties, placement, netlist, route, problems)
+    write_report(args, facts, kinds, clusters, reach, ties, placement, netlist, route, problems, use)
 
     for section, text in problems[:SHOWN]:
         print(f"FAIL {section}: {text}")
     if len(problems) > SHOWN:
         print(f"FAIL and {len(problems) - SHOWN} more, listed in the report")
-    print(verdict(args, reach, route, len(facts["spares"]), len(clusters), problems))
+    if use:
+        print(eco_summary(facts, kinds, use))
+    print(verdict(args, reach, route, len(facts["spares"]), len(clusters), problems, use))
     return 1 if problems else 0
 
 
