@@ -234,6 +234,7 @@ FORCE:
 -include checks.mk
 -include flow/eco/eco.mk
 -include flow/eco/base.mk
+-include flow/eco/eco_checks.mk
 
 # -----------------------------------------------------------------------------
 # Hand-off views
