@@ -146,10 +146,12 @@ check-reset-x-top-final: $(CELL_MODELS)
 # -----------------------------------------------------------------------------
 # Routed levels are timed with their extracted parasitics and propagated
 # clocks. A placed level has no clock tree, so its clocks stay ideal and its
-# parasitics are estimated from the placement.
+# parasitics are estimated from the placement. CORNER in a parasitics file's
+# name stands for slow or fast, so that each corner is timed with its own
+# extraction.
 ifeq ($(CHECK_STAGE),final)
-BANK_SPEF           ?= build/bank/final.spef
-TOP_SPEF            ?= build/top/tobago_bpu_slow.spef
+BANK_SPEF           ?= build/bank/tobago_bank_CORNER.spef
+TOP_SPEF            ?= build/top/tobago_bpu_CORNER.spef
 FLAT_CLOCKS         ?= propagated
 else
 BANK_SPEF           ?= $(CHECK_ROOT)/estimated/bank_$(CHECK_STAGE).spef
@@ -174,11 +176,11 @@ check-estimated-parasitics:
 check-flat-timing: check-flat-timing-slow check-flat-timing-fast
 
 check-flat-timing-slow check-flat-timing-fast: check-flat-timing-%: $(if $(filter final,$(CHECK_STAGE)),,check-estimated-parasitics)
-	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
+	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(subst CORNER,$*,$(TOP_SPEF) $(BANK_SPEF)))
 	@mkdir -p $(CHECK_OUT)
 	@FLAT_CORNER=$* FLAT_MODES="$(FLAT_MODES)" FLAT_SDC=$(FLAT_SDC) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	  FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_BANK_NETLIST=$(BANK_FINAL_NETLIST) \
-	  FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_BANK_SPEF=$(BANK_SPEF) FLAT_REPORT=$(CHECK_OUT)/flat_timing_$*.rpt \
+	  FLAT_TOP_SPEF=$(subst CORNER,$*,$(TOP_SPEF)) FLAT_BANK_SPEF=$(subst CORNER,$*,$(BANK_SPEF)) FLAT_REPORT=$(CHECK_OUT)/flat_timing_$*.rpt \
 	  timeout $(CHECK_TIMEOUT) $(TIMER) -log $(CHECK_OUT)/flat_timing_$*.log scripts/flat_timing.tcl \
 	  > $(CHECK_OUT)/flat_timing_$*.out 2>&1; \
 	status=$$?; \

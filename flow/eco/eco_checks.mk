@@ -29,10 +29,10 @@ ECO_OWN_CHECKS      := check-eco-scan check-eco-reset check-eco-flat-timing chec
 eco_check_settings  := CHECK_OUT=$(ECO_CHECK_OUT) \
                        CHECK_SOURCE=$(ECO_TOP)/source \
                        TOP_FINAL_NETLIST=$(ECO_TOP_OUT)/tobago_bpu_final.v \
-                       TOP_SPEF=$(ECO_TOP_OUT)/tobago_bpu_slow.spef \
+                       TOP_SPEF=$(ECO_TOP_OUT)/tobago_bpu_CORNER.spef \
                        TOP_STITCH_REPORT=$(ECO_TOP_BASE)/top/scan_chains.rpt \
                        BANK_FINAL_NETLIST=$(ECO_TOP_BASE)/bank/final.v \
-                       BANK_SPEF=$(ECO_TOP_BASE)/bank/final.spef \
+                       BANK_SPEF=$(ECO_TOP_BASE)/bank/tobago_bank_CORNER.spef \
                        BANK_STITCH_REPORT=$(ECO_TOP_BASE)/bank/scan_chains.rpt
 
 # The floorplan rules compare the signal layers that the flow's settings give
