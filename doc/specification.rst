@@ -968,6 +968,39 @@ by 2 um, no routing layer may be above 100% of its capacity at global route,
 after the bank's adjustment of 25%, so a quarter of the tracks stays free for
 an ECO's wires.
 
+12.5 Metal-Only ECO of Release 1.5
+----------------------------------
+
+Release 1.5 adds status page 2 (section 8.5) to the base layers of release 1.4
+as a metal-only ECO. The RTL, testbench, model and flow scripts of release 1.4
+stay as they are, so a checkout of release 1.5 rebuilds the base of release
+1.4 exactly, at the thread count that the flow pins (4). The change of
+function, model and test is a patch in eco/, which the ECO stage applies to a
+copy of the sources.
+
+Before the ECO, the rebuilt base is compared with digests recorded from the
+build of release 1.4 (run 27): at each level the placed components (cell,
+place, orientation and status of every cell, fill, taps and spares included),
+die and rows, pins, power grid, routing and the other DEF statements, and the
+final netlist. The ECO starts only from a base that matches.
+
+The ECO takes spares alone and adds, removes, resizes and moves no cell. Its
+nets are routed on M1 to M5, and a net of the base that the change taps but
+that runs above M5 is tapped on a buffered copy of the same signal that does
+not. The ECO therefore changes the masks below.
+
+==========  =====================================================
+Masks       Change
+==========  =====================================================
+M1 to M5    wires of the change's nets and of the nets it taps
+V1 to V4    vias of those nets
+V5 to M9    none, as in release 1.4
+base        none (every layer below M1, cells and fill)
+==========  =====================================================
+
+The change's 16 registers sit on spare flops, which keep SI and SE on their
+cluster's tie, so they are not scanned. They hold the two page 2 counts.
+
 13 Budgets
 ==========
 
