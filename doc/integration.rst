@@ -704,26 +704,31 @@ The stage works in build/eco_top (or build/eco_bank) and runs these steps.
 4. The router reads the base's routed database, puts each patch cell on the
    free spare of its kind nearest its pins and improves the choice by moves
    and swaps, cuts the ties, connects the pins, moves the changed registers'
-   D pins, and destroys and reroutes only the touched nets. Hold is checked at
-   the patch's ends, and a spare BUFx2 is wired in where an end would miss.
-   No cell is added, removed, resized or moved, and the stage fails if any
-   instance differs from the base in name, cell, place, orientation or status.
+   D pins, and destroys and reroutes only the touched nets. Every touched net
+   is held to M2 to M5 (ECO_TOP_LAYER) by a layer range of its own, and a
+   tapped net that runs above M5 in the base is replaced by the buffered copy
+   of its signal, at or below M5, whose driver is nearest the patch. Hold is
+   checked at the patch's ends, and a spare BUFx2 is wired in where an end
+   would miss. No cell is added, removed, resized or moved, and the stage
+   fails if any instance differs from the base in name, cell, place,
+   orientation or status.
 5. Timing views, parasitics, timing reports and the GDS are written by the
    release's own scripts.
 
 signoff/tobago_bpu_eco.toml is the sign-off configuration of an ECO at the
 top, with the specification's limits of the release. Its [frozen] table
 compares the result with the base's routed DEF and keeps the base layers, the
-pins, the outline, the ports and the clock tree, and the layers above the top
-signal layer (V7, M8, V8 and M9). M1 to M7 and V1 to V6 may change, since the
-router rewires the touched nets from their pin access up.
+pins, the outline, the ports and the clock tree, and every layer from V5 up.
+M1 to M5 and V1 to V4 change, since the router rewires the touched nets from
+their pin access up. Its goals bound the cells added, removed, resized and
+moved to 0 and the rerouted nets to 200.
 
 An ECO flop uses a spare flop, whose SI and SE stay tied, so it is not
 scanned and is listed with its ECO. Spare flops run on the ungated clock, so
 an ECO register with an enable takes it in gates.
 
-The stage was rehearsed on status page 2, which the next release is to make,
-on the candidate build of release 1.4 (run record 25).
+The stage was rehearsed on status page 2 on the candidate build of release
+1.4 (run record 25), and release 1.5 makes that change (section 12.3).
 
 13 Sign-Off Status and Known Weaknesses
 =======================================
