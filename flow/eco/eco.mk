@@ -121,12 +121,12 @@ $(ECO)/settings.txt: FORCE
 	@echo "top_layer $(ECO_TOP_LAYER)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO)/layout.hash: $(ECO)/patch/patch.tcl $(ECO)/start.def $(ECO)/net_layers.txt $(ECO)/settings.txt flow/eco/eco.tcl $(ECO_SPARES) $(SCENE_SETUP) $(TOP_SETUP) FORCE
+$(ECO)/layout.hash: $(ECO)/patch/patch.tcl $(ECO)/start.def $(ECO)/net_layers.txt $(ECO)/settings.txt $(ECO_HOOK) flow/eco/eco.tcl $(ECO_SPARES) $(SCENE_SETUP) $(TOP_SETUP) FORCE
 	$(stamp)
 
 $(ECO_OUT)/final.odb $(ECO_OUT)/final.def &: $(ECO)/layout.hash
 	mkdir -p $(ECO_OUT)
-	ECO_LEVEL=$(ECO_LEVEL) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_NET_LAYERS=$(ECO)/net_layers.txt ECO_BASE_DB=$(ECO_BASE_LEVEL)/final.odb ECO_PATCH_TCL=$(ECO)/patch/patch.tcl ECO_OUT=$(ECO_OUT) \
+	ECO_LEVEL=$(ECO_LEVEL) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_HOOK=$(ECO_HOOK) ECO_NET_LAYERS=$(ECO)/net_layers.txt ECO_BASE_DB=$(ECO_BASE_LEVEL)/final.odb ECO_PATCH_TCL=$(ECO)/patch/patch.tcl ECO_OUT=$(ECO_OUT) \
 	BANK_LEF=$(ECO_BASE_BANK)/tobago_bank.lef BANK_LIBERTY=$(ECO_BASE_BANK)/tobago_bank_slow.lib \
 	BANK_LIBERTY_FAST=$(ECO_BASE_BANK)/tobago_bank_fast.lib \
 	  $(PNR) -log $(ECO_OUT)/eco.log flow/eco/eco.tcl

@@ -36,6 +36,15 @@ if {[info exists ::env(ECO_TOP_LAYER)] && $::env(ECO_TOP_LAYER) ne ""} {
   set eco_top_layer $::env(ECO_TOP_LAYER)
 }
 set ceiling [string range $eco_top_layer 1 end]
+
+# The layer range of single nets is a setting that only the router has, so it
+# stands in a hook of the tool layer
+if {[info exists ::env(ECO_HOOK)]} {
+  source $::env(ECO_HOOK)
+}
+if {$eco_top_layer ne $top_layer && [info procs eco_hold_layers] eq ""} {
+  error "eco: ECO_TOP_LAYER $eco_top_layer needs eco_hold_layers from the tool layer's hook"
+}
 set highest {}
 if {[info exists ::env(ECO_NET_LAYERS)]} {
   set stream [open $::env(ECO_NET_LAYERS)]
@@ -758,7 +767,7 @@ proc hold_low {names} {
       lappend nets $name
     }
   }
-  set_net_routing -layers M2-$eco_top_layer [get_nets [lmap name $nets {string map {[ \\[ ] \\]} $name}]]
+  eco_hold_layers [get_nets [lmap name $nets {string map {[ \\[ ] \\]} $name}]] M2-$eco_top_layer
 }
 
 hold_low [concat $touched $created]
