@@ -190,8 +190,9 @@ eco-timing: $(ECO_TIMINGS) $(if $(filter top,$(ECO_LEVEL)),$(ECO_OUT)/timing_rou
 # change's nets marked.
 picture-eco: $(ECO_OUT)/eco_south.png
 
-$(ECO_OUT)/eco_south.png: $(ECO_OUT)/final.def flow/eco/picture.tcl
-	ECO_OUT=$(ECO_OUT) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/eco/picture.tcl \
+$(ECO_OUT)/eco_south.png: $(ECO_OUT)/final.def flow/eco/picture.tcl $(ECO_BASE_BANK)/tobago_bank.lef
+	ECO_OUT=$(ECO_OUT) BANK_LEF=$(ECO_BASE_BANK)/tobago_bank.lef QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/eco/picture.tcl \
 	  > $(ECO_OUT)/picture.log 2>&1
 
 # -----------------------------------------------------------------------------
