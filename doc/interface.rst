@@ -229,20 +229,25 @@ Edges are numbered as in the Tobago-BPU specification (sections 8 and 10.2).
 - Status request after an update. A type 3 request for page 2 accepted at edge
   S > U reports the update accepted at edge U. So a request accepted in the cycle
   right after the update (S = U+1), or two or three cycles after, includes it.
+  Because the response shows the state of cycle S+1, the ports cannot tell an
+  increment at edge U+1 from one at U+2.
 - Held update. A type 1 packet held with upd_valid = 1 while upd_ready = 0 is
   accepted once, at the first edge at which upd_ready is 1, and counts once.
 - Enable boundary. A configuration packet accepted at edge C writes the enables
   at edge C+2. A type 1 update accepted at edge C+1 or earlier is judged with the
   old enables, and one accepted at C+2 or later with the new ones.
-- Saturation. Each count stops at 255 on its own, and the other count keeps
-  stepping. A count at 255 stays there until reset.
+- Saturation. The misprediction count stops at 255, and the no-allocation
+  count keeps stepping until it stops at 255 too. The reverse order cannot
+  occur, because every update that the no-allocation count takes also steps
+  the misprediction count. A count at 255 stays there until reset.
 - Reset. Reset clears both counts, including an update accepted at edges 1 to 3
-  of the reset sequence, which is lost. A page 2 request accepted
-  at the first edge at which upd_ready is 1 after reset reads 0.
-- BIST. upd_ready is 0 from edge C+1 of the BIST configuration packet until the
-  run ends, so no update is accepted and no count moves during the run. Updates
-  accepted before edge C+1 are counted even when BIST discards their commands, and
-  BIST never clears the counts.
+  of the reset sequence, which is lost. A page 2 request held from the release
+  is accepted at edge 260, the first edge at which a transfer can complete
+  after reset, and reads 0.
+- BIST. upd_ready is registered 0 at edge C+1 of the BIST configuration packet,
+  so an update can still be accepted at edge C+1 and none after it until the
+  run ends. Updates accepted up to edge C+1 are counted even when BIST discards
+  their commands, and BIST never clears the counts.
 - Other packet types. Type 0 updates, configuration and status packets never
   move either count.
 

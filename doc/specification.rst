@@ -529,7 +529,7 @@ as a metal-only ECO (section 12.5), and page 2 reads 0 in release 1.4.
 Count                       Bits     Increments for every type 1 update accepted at edge U
 ==========================  =======  ======================================================
 misprediction count         [7:0]    always
-no-allocation count         [15:8]   when its allocation candidate is 0 or not 1 to 6, or
+no-allocation count         [15:8]   when its allocation candidate is not one of 1 to 6, or
                                      the candidate's table is disabled in cycle U
 ==========================  =======  ======================================================
 
@@ -538,7 +538,8 @@ are both 1 at a rising edge. Each count increments at edge U+1, saturates at 255
 and is cleared by reset alone. The no-allocation count follows the same decision
 that sets the command's alloc_table (section 5.2), so an update counted there
 sends a command with alloc_table = 0, and every other type 1 update sends its
-candidate. The counts do not depend on the bank's later outcome, such as a
+candidate. A candidate of 7 is never returned by a prediction, and an update
+that carries one allocates nothing and is counted. The counts do not depend on the bank's later outcome, such as a
 useful bit that turns the allocation into a clear, or a command that BIST
 discards.
 
