@@ -587,8 +587,10 @@ and stays 0 for the whole of an aging sweep and of BIST.
 11 Hand-Off Views
 =================
 
-make handoff builds both levels from RTL to GDS and copies their views to
-build/handoff/. The views are listed below.
+make handoff builds both levels from RTL to GDS, applies the ECO of eco/ to the
+top (section 12.3) and copies the views to build/handoff/. From release 1.5
+the top's views are those of the ECO, and the bank's are release 1.4's. The
+views are listed below.
 
 =============================================  =========================================================
 File                                           Content
@@ -609,7 +611,9 @@ MANIFEST                                       commit, run and SHA-256 checksum 
 =============================================  =========================================================
 
 The MANIFEST names the commit that the views were built from, marked when the
-checkout had local changes, and the run given in HANDOFF_RUN. Run 27 built the
+checkout had local changes, the run given in HANDOFF_RUN, the ECO's patch and
+the masks that it changes (M1 to M5 and V1 to V4; every other layer of the top
+is release 1.4's). Run 27 built the
 views from commit 455af7d (release 1.4); their checksums are listed in run
 record 26, and every view of both levels is new, since both levels hold
 spares. The netlists leave out taps and fillers and hold the spares.
@@ -729,6 +733,79 @@ an ECO register with an enable takes it in gates.
 
 The stage was rehearsed on status page 2 on the candidate build of release
 1.4 (run record 25), and release 1.5 makes that change (section 12.3).
+
+12.3 Release 1.5: Status Page 2
+-------------------------------
+
+Release 1.5 is status page 2 (Tobago-BPU specification, section 8.5) made as a
+metal-only ECO on the base layers of release 1.4. The RTL, testbench, model,
+constraints and flow scripts of release 1.4 are kept unchanged, and the change
+of RTL, model and tests is the patch eco/status_page_2.patch. make signoff runs
+the steps below from a clean checkout.
+
+1. make bank top rebuilds release 1.4's base of both levels.
+2. make check-base compares the rebuilt base with the digests of run 27's
+   build in eco/base_1.4.sha256 (components, die and rows, pins, power grid,
+   routing and other DEF statements, final netlist, at each level). A
+   difference fails the release.
+3. make eco applies the patch to a copy of the sources in build/eco_top/source
+   and runs the ECO stage (section 12.2) on build/top.
+4. make handoff copies the bank's views and the ECO's top views.
+5. The sign-off runs on signoff/tobago_bank.toml, signoff/tobago_bpu.toml
+   (the base) and signoff/tobago_bpu_eco.toml (the ECO), each in full.
+6. The own checks run on the base (make check-scan and the others) and on the
+   ECO's top (make check-eco-own).
+
+To apply a patch to another base, point ECO_BASE at that base's build folder
+(which holds bank/ and top/) and name the patch:
+
+    make eco ECO_BASE=DIR ECO_PATCH=eco/CHANGE.patch
+
+ECO_TOP_LAYER (M5) is the highest layer that the change's nets may use.
+
+The ECO takes 123 spares in the eight status clusters c00 and c02 to c07, as
+given below with the share of each kind that those clusters hold. No kind
+takes more than half.
+
+=======  ====  ==============  =====
+Kind     Used  Status clusters Share
+=======  ====  ==============  =====
+flop     16    32              50%
+or2      28    64              44%
+inv1     21    48              44%
+oai21    20    40              50%
+aoi21    16    40              40%
+and2     10    32              31%
+nand2    4     8               50%
+nor2     3     8               38%
+inv2     2     8               25%
+oai22    2     8               25%
+xnor2    1     8               13%
+=======  ====  ==============  =====
+
+After the ECO, 591 spares of the spine are free (52 flops), 21 of the 26
+clusters still hold every kind, and c04 and c05 hold 9 free cells each. The
+inventory by kind and cluster is written by make report-spares-eco
+(build/checks_own/eco/spares_top.rpt, sections 8 and 9). The largest distance
+from a register to a cluster that still holds every kind is 22.95 um, above
+the 20 um of the specification's spare grid, so a next change at the spine's
+south end will reach further.
+
+The ECO's 16 registers, the two counts, sit on spare flops and are not
+scanned. They are 0.38% of the top's 4,163 flops after the ECO. A stuck-at
+fault in them or in the 107 gates that feed them is seen only by a functional
+test that reads page 2.
+
+=========================  ==========================================
+Register                   Spare flops (spare_ left out)
+=========================  ==========================================
+mispredict_count[7:0]      c04_flop_1, c02_flop_2, c02_flop_3,
+                           c05_flop_1, c05_flop_2, c05_flop_0,
+                           c04_flop_2, c07_flop_0 (bits 0 to 7)
+dropped_count[7:0]         c03_flop_2, c03_flop_3, c03_flop_0,
+                           c03_flop_1, c05_flop_3, c04_flop_3,
+                           c02_flop_1, c02_flop_0 (bits 0 to 7)
+=========================  ==========================================
 
 13 Sign-Off Status and Known Weaknesses
 =======================================

@@ -32,3 +32,20 @@ tobago_bpu,setup_slack_ns,0.059155
 tobago_bpu,synth_cells,15184
 tobago_bpu,timed_endpoints,29444
 tobago_bpu,wire_length_um,235676
+tobago_bpu_eco,bench_bist_cycles,2576
+tobago_bpu_eco,bench_prediction_latency_cycles,6
+tobago_bpu_eco,bench_predictions_per_cycle,2
+tobago_bpu_eco,bench_updates_per_cycle,0.833
+tobago_bpu_eco,cell_area_um2,3396.53
+tobago_bpu_eco,core_area_um2,5726.37
+tobago_bpu_eco,die_area_um2,51593.6
+tobago_bpu_eco,excepted_endpoints,6
+tobago_bpu_eco,exceptions,16
+tobago_bpu_eco,hold_slack_ns,0.016715
+tobago_bpu_eco,max_delays_ns,11.176
+tobago_bpu_eco,period_ns,1.176
+tobago_bpu_eco,power_mw,201.818
+tobago_bpu_eco,setup_slack_ns,0.055696
+tobago_bpu_eco,synth_cells,15504
+tobago_bpu_eco,timed_endpoints,29492
+tobago_bpu_eco,wire_length_um,236981
