@@ -613,20 +613,21 @@ MANIFEST                                       commit, run and SHA-256 checksum 
 The MANIFEST names the commit that the views were built from, marked when the
 checkout had local changes, the run given in HANDOFF_RUN, the ECO's patch and
 the masks that it changes (M1 to M5 and V1 to V4; every other layer of the top
-is release 1.4's). Run 27 built the
-views from commit 455af7d (release 1.4); their checksums are listed in run
-record 26, and every view of both levels is new, since both levels hold
-spares. The netlists leave out taps and fillers and hold the spares.
+is release 1.4's).
 
-A later ECO starts from this release's routed databases and synthesized
-netlists (build/bank/final.odb and synth.v, build/top/final.odb and synth.v), which
-are not handed off but rebuilt from the release commit. The flow is
-deterministic at the thread count that tools/tools.mk pins (4): a checkout of
-455af7d, with build/ empty, rebuilds both levels with make handoff, and the
-MANIFEST's checksums and those of the routed databases and DEFs listed in run
-record 26 must match before the ECO starts. Runs 26 and 27, built in two
-clean checkouts, gave the same checksums for every view but the top's merged
-GDS, whose records differ only in their dates.
+Run 30 built the views of release 1.5 from commit f00ea01, and their checksums
+are listed in run record 29. The bank's twelve views have run 27's checksums, and
+of the top's the abstract is unchanged and the others are new. The netlists
+leave out taps and fillers and hold the spares, the used ones included.
+
+An ECO starts from release 1.4's routed databases and synthesized netlists
+(build/bank/final.odb and synth.v, build/top/final.odb and synth.v), which are
+not handed off but rebuilt from the checkout. The flow is deterministic at the
+thread count that tools/tools.mk pins (4), and make check-base compares the
+rebuilt base with the digests in eco/base_1.4.sha256, recorded from run 27's
+build, before the ECO starts (section 12.3). Runs 26, 27, 29 and 30, each
+built in a clean checkout, gave the same base, and runs 29 and 30 the same
+ECO, checksum for checksum but for the dates in the top's merged GDS.
 
 The SPEF files of the three corners hold the same extraction, because the
 platform has one set of extraction rules, so the corners differ in cell delay
@@ -810,41 +811,45 @@ dropped_count[7:0]         c03_flop_2, c03_flop_3, c03_flop_0,
 13 Sign-Off Status and Known Weaknesses
 =======================================
 
-The block is signed off at release 1.4. The results of run 27, make signoff
-from a clean checkout of commit 455af7d with the sign-off's release bars
-(--release), are given below at each level. The sign-off command refuses
---record and --release in one run, so run 26, on commit 71ef2bb with the same
-build inputs, wrote the 16 figures of the bank and 17 of the top to
-runs/signoff.csv first, and run 27 compared its own with them. The bank's die
-area is 11,188 um2 against the specification's 11,250 um2, and the top's
-51,594 um2 against 51,800 um2.
+The block is signed off at release 1.5. The results of run 30, make signoff
+from a clean checkout of commit f00ea01 with the sign-off's release bars
+(--release), are given below for each configuration. The sign-off command
+refuses --record and --release in one run, so run 29, on commit 8bc3b00 with
+the same build inputs, wrote the ECO's 17 figures to runs/signoff.csv first,
+and run 30 compared its own with them. The dies are 11,188 um2 for the bank
+and 51,594 um2 for the top, against the specification's 11,250 and 51,800
+um2.
 
-=============  ============  ======  ==========================================
-Level          Verdict       Passed  Open or failed
-=============  ============  ======  ==========================================
-tobago_bank    SIGNOFF PASS  29      none
-tobago_bpu     SIGNOFF PASS  30      none
-own checks     pass          8       none
-=============  ============  ======  ==========================================
+===============  ============  ======  ==========================================
+Configuration    Verdict       Passed  Open or failed
+===============  ============  ======  ==========================================
+tobago_bank      SIGNOFF PASS  29      none
+tobago_bpu       SIGNOFF PASS  30      none
+tobago_bpu_eco   SIGNOFF PASS  31      none
+own checks       pass          9       none
+===============  ============  ======  ==========================================
 
-The own checks are scan shift, the four-state reset check, flat timing at both
-corners, BIST through every partition, capture through every collar, the
-floorplan and scan rules at both levels, and the spare report, all on the
-final netlists and databases. The top's check of its hardened bank passed,
-because the bank's run gave PASS. Flat timing gave +15.7 ps of hold slack at
-FF in every mode and +54.1 ps of setup slack at SS (section 4.3, estimates).
-The sign-off samples DRC windows, 36 of the bank's 126 and 108 of the top's
-540; the draws with seeds 1 to 4 at each level are listed in run record 26.
-The sign-off's pending list holds no item. The known weaknesses are listed
-below.
+The own checks are the base check against release 1.4, and scan shift, the
+four-state reset check, flat timing at both corners, BIST through every
+partition, capture through every collar, the floorplan and scan rules and the
+spare report, on the final netlists and databases of the base and of the
+ECO's top. Flat timing gave +15.7 ps of hold slack at FF in every mode and
++54.1 ps of setup slack at SS on both tops (section 4.3, estimates). The
+sign-off samples DRC windows, 36 of the bank's 126 and 108 of the top's 540;
+draws with seeds 1 to 6 on the ECO's top cover every window that holds an ECO
+wire (run record 29). The sign-off's pending list holds no item. The known
+weaknesses are listed below.
 
-- The top's setup slack is +59.2 ps, against +66.3 ps in release 1.3. Its
-  worst path is the reset input's maximum delay, which counts from the clock
-  of the register that the port delays take as their reference (section 4.3).
-- An ECO changes every signal layer from M1 to M7, and its flops are not
-  scanned (section 12.2). The ECO stage was rehearsed with the sign-off's
-  frozen, routing, design, equiv, rtl, slack and drc checks only, and no
-  sign-off configuration exists for an ECO of the bank.
+- The ECO's setup slack is +55.7 ps, 3.5 ps below the base's +59.2 ps, which
+  is below release 1.3's +66.3 ps. The worst path is the reset input's
+  maximum delay, which counts from the clock of the register that the port
+  delays take as their reference (section 4.3); the ECO's wires moved that
+  choice to a register clocked 3.5 ps later (run record 28).
+- The ECO changes M1 to M5 and V1 to V4, and its 16 flops are not scanned
+  (section 12.3). No sign-off configuration exists for an ECO of the bank.
+- The page 2 cases of the testbench run at the end of six of its twelve runs,
+  because the sign-off takes twelve runs at most. An increment of the page 2
+  counts at edge U+2 instead of U+1 cannot be seen at the ports.
 - The spine's spares are 3.3% of its cells, above the 3% usually planned,
   because the status clusters carry the kinds that status page 2 needs twice
   over, and the bank's clusters lie under global-route use of up to 97.5% of

@@ -81,6 +81,17 @@ ed44218+  top      ECO, sign-off         +55.8 ps    n/a        0          +16.7
 455af7d   bank     routed, sign-off      +73.9 ps    +73.9 ps   0          +15.0     0         0      4,118.2     26
 455af7d   top      routed, sign-off      +59.2 ps    +59.2 ps   0          +16.7     0         0      3,396.5     26
 455af7d   both     flat, own script      +54.1 ps    +54.1 ps   0          +15.7     n/a       n/a    n/a         26
+6cb25ca+  top      ECO (trial 1)         n/a         n/a        n/a        n/a       0         0      3,396.5     28
+6cb25ca+  top      ECO (trial 2)         +64.5 ps    n/a        0          +17.1     0         0      3,396.5     28
+6cb25ca+  top      ECO, sign-off         +55.7 ps    +55.7 ps   0          +16.7     0         0      3,396.5     28
+8bc3b00   bank     routed, sign-off      +73.9 ps    +73.9 ps   0          +15.0     0         0      4,118.2     29
+8bc3b00   top      routed, sign-off      +59.2 ps    +59.2 ps   0          +16.7     0         0      3,396.5     29
+8bc3b00   top      ECO, sign-off         +55.7 ps    +55.7 ps   0          +16.7     0         0      3,396.5     29
+8bc3b00   both     flat, own script      +54.1 ps    +54.1 ps   0          +15.7     n/a       n/a    n/a         29
+f00ea01   bank     routed, sign-off      +73.9 ps    +73.9 ps   0          +15.0     0         0      4,118.2     29
+f00ea01   top      routed, sign-off      +59.2 ps    +59.2 ps   0          +16.7     0         0      3,396.5     29
+f00ea01   top      ECO, sign-off         +55.7 ps    +55.7 ps   0          +16.7     0         0      3,396.5     29
+f00ea01   both     flat, own script      +54.1 ps    +54.1 ps   0          +15.7     n/a       n/a    n/a         29
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
 
 b0f059a+ is trial A of run 20: the outline, pins and checks of 6473282 with the
@@ -102,3 +113,12 @@ sign-off rows ran the timing and layout groups alone (--only). Trial 5 is the
 build of runs 26 and 27. ed44218+ is the rehearsal of the metal-only ECO on
 that build with the branch's patch of status page 2, which does not land; its
 sign-off row ran frozen, design, routing, equiv, rtl, slack and drc alone.
+
+6cb25ca+ marks the trials of run record 28 on a base rebuilt from 6cb25ca,
+equal to run 27's: trial 1 is the ECO stage of release 1.4, trial 2 holds the
+change's nets to M5 and is the ECO of runs 29 and 30. Trial 1 was judged by the
+frozen check alone, and its views were not kept; the trial 2 row is the layout
+tool's own timing after the ECO; the sign-off row is trial 2 with
+the RTL patch alone, whose bench, gatesim and mutant checks failed on the
+base's model. The area column of the ECO rows is the base's, since the ECO adds
+no cell.

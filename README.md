@@ -13,175 +13,185 @@ each) and a spine at the top (`tobago_bpu`), with 28 SRAMs in all.
 
 ## Targets and results
 
-The table gives the specification's targets against the figures of run 27,
+The table gives the specification's targets against the figures of run 30,
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
-455af7d, release 1.4 (record `runs/26_release.rst`). Figures that rest on the
-SRAM models (typical-only views, and the SRAM power that the requirements
+f00ea01, release 1.5 (record `runs/29_release.rst`). The top's figures are
+those of the ECO's top where they differ from the base's. Figures that rest on
+the SRAM models (typical-only views, and the SRAM power that the requirements
 give) are estimates.
 
-| Target | Limit | Measured (run 27) | Where measured |
+| Target | Limit | Measured (run 30) | Where measured |
 |---|---|---|---|
 | Predictions per cycle, sustained workload | at least 2.0 | 2.000 | bench, workload run |
 | Updates accepted per cycle, same workload | at least 0.75 | 0.833 | bench, workload run |
 | Registered address to registered prediction | at most 6 cycles | 6 | bench, workload run |
 | BIST, March C- on all 28 macros | at most 3,500 cycles | 2,576 (RTL), 2,571 to 2,576 (final netlists) | bench, bist run; check-bist-gate |
-| Setup slack at SS 0.63 V 100 C, 5% OCV, every mode | at least 0 | bank +73.9 ps, top +59.2 ps, flat +54.1 ps | sign-off at both levels, flat script |
-| Hold slack at FF and SS | at least 0 | bank +15.0 ps, top +16.7 ps, flat +15.7 ps | sign-off at both levels, flat script |
+| Setup slack at SS 0.63 V 100 C, 5% OCV, every mode | at least 0 | bank +73.9 ps, top +59.2 ps (base) and +55.7 ps (ECO), flat +54.1 ps | sign-off at each configuration, flat script |
+| Hold slack at FF and SS | at least 0 | bank +15.0 ps, top +16.7 ps (base and ECO), flat +15.7 ps | sign-off at each configuration, flat script |
 | Outline | 11,250 um2 bank, 51,800 um2 top | 85.968 x 130.140 um (11,188 um2), 198.018 x 260.550 um (51,594 um2) | sign-off goals (die area) |
 | Starting utilization of the banks, spares counted | 56% (floorplan check: plus or minus 2 points) | 57.3% (56.2% without the spares) | floorplan report and check of the bank |
 | Plain channels between partitions | at most 10 um | 0.228 um between the banks of a column | floorplan check |
-| SLVT share of cells (final netlists) | at most 25% | 1.0% bank, 0.6% spine | report-clocks |
-| Static IR drop (estimate) | 1% bank, 2% top | 0.54% bank, 0.95% top | sign-off at both levels |
-| Power in the workload (estimate) | none | 48.3 mW a bank, 201.8 mW the block | sign-off at both levels |
-| Scan chains | at most 200 flops, none across a partition | 19 of 174 to 175 per bank, 24 of 172 to 173 in the spine, 100 at the top | check-scan |
-| Synthesized cells (estimates 22,000 a bank, 14,000 spine) | ceiling 44,000 and 28,000 | 21,440 a bank, 15,184 spine | sign-off size check |
-| Spine cells after routing | at most 24,000 with the spares | 22,931 (22,165 without the 766 spares) | cells report of the routed spine, report-spares |
+| SLVT share of cells (final netlists) | at most 25% | 1.0% bank, 0.6% spine (release 1.4; the ECO adds RVT spares only) | report-clocks |
+| Static IR drop (estimate) | 1% bank, 2% top | 0.54% bank, 0.95% top | sign-off at each configuration |
+| Power in the workload (estimate) | none | 48.3 mW a bank, 201.8 mW the block | sign-off at each configuration |
+| Scan chains | at most 200 flops, none across a partition | 19 of 174 to 175 per bank, 24 of 172 to 173 in the spine, 100 at the top; the ECO's 16 flops on none | check-scan, report-spares-eco |
+| Synthesized cells (estimates 22,000 a bank, 14,000 spine) | ceiling 44,000 and 28,000 | 21,440 a bank, 15,184 spine (15,504 for the patched spine) | sign-off size check |
+| Spine cells after routing | at most 24,000 with the spares | 22,931 (the ECO adds none) | cells report of the routed spine, report-spares |
 | Spare cells | about 2% (1.5 to 3%), a complete cluster within reach of every register | bank 552 in 24 clusters (1.9%), spine 766 in 26 (3.3%); reach at most 16.0 and 15.3 um against 20 um | report-spares |
-| Metal-only ECO of status page 2 on the spares | at most half of each kind within reach | 123 spares, at most 50% of a kind; frozen, routing, design, equiv, rtl, slack and drc passed | make eco, run record 25 |
+| Status page 2 as a metal-only ECO | no cell added, removed, resized or moved; at most half of each spare kind within reach | 0, 0, 0, 0; 123 spares, at most 50% of a kind; 161 nets rerouted (goal at most 200); masks M1 to M5 and V1 to V4 changed, V5 to M9 kept | sign-off of `signoff/tobago_bpu_eco.toml`, run records 28 and 29 |
 
 ## Status
 
-Both levels are signed off at release 1.4. Run 27, `make signoff` with the
-sign-off's release bars from a clean checkout of commit 455af7d, gave SIGNOFF
-PASS at tobago_bank and at tobago_bpu, with the bank's die at 11,188 um2
-against the specification's 11,250 um2 and the top's at 51,594 um2 against
-51,800 um2, and every own check passed, the spare report among them. The
-sign-off command refuses `--record` and `--release` in one run, so run 26
-wrote the record (`runs/signoff.csv`) on commit 71ef2bb first, with the same
-build inputs; both runs built the same views, checksum for checksum, but for
-the dates inside the top's merged GDS. The pending list (`signoff/pending`)
-holds no item.
+The bank, the base top and the ECO's top are signed off at release 1.5. Run
+30, `make signoff` with the sign-off's release bars from a clean checkout of
+commit f00ea01, gave SIGNOFF PASS at tobago_bank, tobago_bpu and
+tobago_bpu_eco, with the dies within the specification's 11,250 and 51,800
+um2, and every own check passed on the base and on the ECO's top. Run 29, on
+commit 8bc3b00 with the same build inputs, wrote the ECO's record to
+`runs/signoff.csv` first. The pending list (`signoff/pending`) holds no item.
 
-Release 1.4 puts spare cells into the base layers of both levels and adds a
-metal-only ECO stage (specification, section 12.4; integration notes, section
-12; run record 25). The spares were sized by the change that the next release
-is to make, status page 2, written on a branch that does not land: 16 flops
-and 108 gates of the spare kinds. The bank holds 24 clusters of 23 cells on a
-grid in its channels and logic, and the spine 18 of those and 8 richer ones
-beside its update, configuration and status logic. Every input of a spare is
-on its cluster's TIELO, outputs are open, and the flow keeps every spare
-fixed and untouched by name. The spare flops are clocked from the leaf of
-their nearest register, and stay off the scan chains.
+Release 1.5 adds status page 2, two counts of the branch updates with
+misprediction, to the base layers of release 1.4 as a metal-only ECO. The RTL,
+testbench, model and flow scripts of release 1.4 stay as they are, so a
+checkout rebuilds release 1.4's base exactly; `make check-base` compares it
+with digests of run 27's build before the ECO starts. The change of RTL,
+model and tests is `eco/status_page_2.patch`. The ECO stage wires it onto 123
+spares at the spine's south end, holds the change's nets to M5 and taps a
+low buffered copy of any net that runs higher, so it changes M1 to M5 and V1
+to V4 and keeps every mask from V5 up. The ECO's 16 flops are not scanned
+(0.38% of the top's flops).
 
-The ECO stage (`make eco ECO_PATCH=...`) synthesizes the patched sources,
-derives the change by function against the base netlist, maps it onto the
-spare kinds, proves it, wires it onto the nearest free spares of the routed
-database and reroutes only the touched nets. Rehearsed on status page 2 on
-this release's build, it used 123 spares (at most half of each kind within
-reach), rerouted 159 nets and added, removed, resized or moved no cell, and
-the sign-off's frozen, routing, design, equiv, rtl, slack and drc checks
-passed on its result. The rehearsal's RTL did not land.
-
-The function, the testbench's checks and the outlines did not change. The
-bank's setup slack rose from +70.4 to +73.9 ps and its hold slack from +13.4
-to +15.0 ps. The top's setup slack is +59.2 ps against +66.3 ps: its worst
-path is the reset input's maximum delay, which counts from the clock of the
-port delays' reference register and moves with it. The spine's tree takes no
-buffer weaker than BUFx4, since a BUFx2 on its second level had made it
-30 ps deeper, and its setup repair aims at 70 ps.
+The testbench's page 2 cases were written from the specification by an author
+other than the RTL's and run at the end of six of the twelve runs, because the
+sign-off takes twelve runs at most; each of those runs keeps its own checks.
+CI applies the patch to its copy and runs the ECO's bench (`--only
+design,bench` on the ECO's configuration).
 
 The RTL was frozen at commit bef0e17. Later RTL changes carry their reasons:
 the spine's credit and response assertions, armed once a reset has been seen
 (b3157b9), the write-back buffer's oldest-first drain order (04addab, run
 record 14), and the held clean rows (fbf3873 and a12542c, run record 16). The
-RTL and the testbench did not change in releases 1.3 and 1.4.
+RTL and the testbench did not change in releases 1.3, 1.4 and 1.5; the change
+of release 1.5 is the ECO's patch.
 
 ## Closed and open
 
-Closed (figures from run 27, commit 455af7d):
+Closed (figures from run 30, commit f00ea01; later commits change records,
+documents and tool notes, and no build input):
 - Specification, interface, integration notes and the plan's review with
   eleven cases (`doc/`), each case naming the run that covers it; reference
   model and self-checking testbench of twelve runs.
 - RTL of both levels at full size: 21,440 cells a bank and 15,184 in the
   spine after synthesis, with the 28 SRAMs.
 - Both levels from RTL to GDS on fixed outlines (85.968 x 130.140 um and
-  198.018 x 260.550 um), routed with no violation, with the hand-off views of
-  both levels (`make handoff`, with a manifest naming the commit and the run).
-- Spare cells in the base layers of both levels (release 1.4): 552 in the
-  bank and 766 in the spine, placed fixed at the floorplan, tied, kept and
-  reported (`make report-spares`, with planted faults in
-  `make check-spare-faults`), and their clock and power measured
-  (`make report-spare-clock`).
-- The metal-only ECO stage (`make eco`) and its sign-off configuration
-  (`signoff/tobago_bpu_eco.toml`), rehearsed on status page 2 on this
-  release's build (run record 25).
-- Sign-off: SIGNOFF PASS at tobago_bank and at tobago_bpu in run 27 with the
-  release bars, the record check among them, `make signoff` from a clean
-  checkout, with every own check passed (scan shift through every chain,
-  four-state reset, flat timing in func, bist and shift at SS and FF with the
-  worst path across each bank boundary and from the block's inputs, BIST and
-  capture on the final netlists, floorplan and scan rules, and the spare
-  report). Mutants caught: bank 28 of 30 and 17 of 20, top 28 of 30 and 19 of
-  20. DRC draws with seeds 1 to 4 at each level are listed in run record 26.
+  198.018 x 260.550 um), routed with no violation, with the hand-off views
+  (`make handoff`, with a manifest naming the commit, the run, the ECO and the
+  masks it changes).
+- Spare cells in the base layers of both levels (release 1.4), and the
+  metal-only ECO stage with its sign-off configuration.
+- Status page 2 (release 1.5): specified (specification 8.5, interface 4.4 and
+  4.5), modelled and tested in the ECO's patch, made as a metal-only ECO on
+  release 1.4's rebuilt base and signed off by `signoff/tobago_bpu_eco.toml`
+  with every check, the frozen layers V5 to M9 among them. The masks were
+  found with the sign-off's frozen check listing every layer, and the attempt
+  to keep the upper ones is kept (run record 28).
+- The base check (`make check-base`) against release 1.4's digests
+  (`eco/base_1.4.sha256`), with a planted moved cell (`make check-base-fault`).
+- Sign-off: SIGNOFF PASS at tobago_bank, tobago_bpu and tobago_bpu_eco in run
+  30 with the release bars, `make signoff` from a clean checkout, with every
+  own check passed on the base and on the ECO's top (scan shift through every
+  chain, four-state reset with page 2 read as 0 after reset on the ECO, flat
+  timing in func, bist and shift at SS and FF, BIST and capture on the final
+  netlists, floorplan and scan rules, and the spare report, which counts the
+  ECO's spares as used and lists the spares still free). Mutants caught: bank
+  28 of 30 and 17 of 20, top and ECO 28 of 30 and 19 of 20.
+- DRC draws with seeds 1 to 6 on the ECO's top: with the sign-off's sample they
+  cover 308 of 540 windows and all 14 windows that hold an ECO wire (run record
+  29).
+- CI (`bash .ci/run` in a fresh clone with an empty environment and HOME): 8
+  passed, 0 failed at 99f5ad4 (26 minutes at 8 threads, beside run 29) and at
+  d4e49e5 (37 minutes at 4 threads, beside run 30). It runs the ECO's whole
+  bench, all twelve runs with the page 2 cases, on the patched RTL (about 2.5
+  minutes of it); run alone at 8 threads CI took 20 minutes in release 1.4.
 - The own checks listed above, each seen to fail on a planted bad input
-  (`make check-own-faults check-floorplan-faults check-spare-faults`, on the
-  build of run 26, whose layouts are those of run 27).
-- Clock insertion and skew at the port registers of each bank instance and of
-  the spine, the SLVT share (`make report-clocks`) and hold buffers by class
-  (`make report-hold`), on the build of run 26.
-- The measurements of the macro sides (`make report-halo`), of hold repair by
-  class (`make report-hold`) and of the top's outline (`make report-outline`),
-  on releases 1.2 and 1.3.
+  (`make check-own-faults check-floorplan-faults check-spare-faults
+  check-eco-spare-faults check-base-fault`).
+- The measurements of clocks and SLVT share (`make report-clocks`), hold
+  buffers by class (`make report-hold`), the macro sides (`make report-halo`)
+  and the top's outline (`make report-outline`), on earlier releases.
 
 Open:
 - No item is open in the sign-off's pending list.
 - Known weaknesses:
-  - The top's setup slack (+59.2 ps) is below release 1.3's +66.3 ps. Its worst
-    path is the reset input's maximum delay, which counts from the clock of
-    the register that the sign-off takes as the port delays' reference.
-  - An ECO changes every signal layer from M1 to M7: the router rewires the
-    touched nets from their pin access up, and holding the upper masks would
-    need the held nets made special in a session of their own, which the
-    stage does not do (run record 25).
-  - An ECO's flops are not scanned: spare flops keep SI and SE tied, because
+  - The ECO's setup slack (+55.7 ps) is 3.5 ps below the base's (+59.2 ps),
+    and the base's is below release 1.3's +66.3 ps. The worst path is the reset
+    input's maximum delay, which counts from the clock of the register that
+    the sign-off takes as the port delays' reference; the ECO's wires moved
+    that choice to a register clocked 3.5 ps later (run record 28).
+  - The ECO changes M1 to M5 and V1 to V4, five metal and four via masks.
+    Holding its nets to M4 was not tried.
+  - The ECO's flops are not scanned: spare flops keep SI and SE tied, because
     a chain cannot take a flop in metal without changing its length and
-    inversions.
+    inversions. A fault in the page 2 counts is seen only by reading page 2.
+  - After the ECO the status clusters c02 to c05 hold 9 to 16 free cells
+    each and lack several kinds, and the largest distance from a register to
+    a cluster that still holds every kind is 22.95 um, above the 20 um grid.
+  - The sign-off takes twelve bench runs at most, so the page 2 cases run at
+    the end of six of the twelve runs of release 1.4 rather than in runs of
+    their own. The mutant draw held one mutant of the page 2 logic (caught);
+    mutants made by hand in scratch copies (no reset, saturation at 254,
+    candidate 7 allocating, type 0 counted, enables a cycle late) were caught,
+    and a count at edge U+2 instead of U+1 cannot be seen at the ports.
   - The spine's spares are 3.3% of its cells, above the 3% usually planned,
-    because its status clusters carry the kinds that status page 2 needs
-    twice over.
-  - The bank's clusters sit under global-route use of up to 97.5% of the
-    capacity that the router's adjustment leaves (89% and 91% on M3 and M5
-    over the median cluster); moving them to emptier places cost setup at
-    both levels in the one trial made (run record 25).
+    and the bank's clusters sit under global-route use of up to 97.5% of the
+    capacity that the router's adjustment leaves (run record 25).
   - The ASAP7 tie cells carry markers of two rules that the sign-off does not
-    judge (LIG.LISD.S.7 and V0.S.1) in their own layouts, the same ten in
-    every tie cell drawn, so every cluster has them.
-  - The ECO's bench, gatesim and remaining checks were not run in the
-    rehearsal, and its DRC covered the sign-off's sample; no sign-off
-    configuration exists for an ECO of the bank.
+    judge (LIG.LISD.S.7 and V0.S.1) in their own layouts, so every cluster
+    has them.
+  - No sign-off configuration exists for an ECO of the bank.
   - A claim at a loop's start remains possible while the history of T5 or T6
     fills (one of 240 workload seeds from 61 to 300, run record 16).
   - A one-request loop with repairs inside it accepts 0.711 to 0.804 updates
     per cycle over seeds 1 to 10 (mean 0.770) with the held clean rows, so
-    seed 8 falls under 0.75 (run record 21; 0.709 to 0.821 on the RTL of run
-    15, run record 11). The testbench's loop run turns repairs off and no
-    plusarg turns them on, so it was measured with a scratch copy that leaves
-    them on; the testbench's own loop run, without repairs, gives 0.816 to
-    0.830 (mean 0.825) on those seeds.
+    seed 8 falls under 0.75 (run record 21). The testbench's loop run turns
+    repairs off and no plusarg turns them on, so it was measured with a
+    scratch copy; the testbench's own loop run gives 0.816 to 0.830.
   - The bank sends one RMW read a cycle, so an aging sweep under traffic is
     long.
-  - The bank's mutant survivors are a reset term hidden by the reset sweep, an
-    enable stuck at 1 whose extra reads nothing takes, and compactor loads
-    outside test mode (run records 10 and 16). The top's are a clear term that
-    no port can see, an inverted age bit (most likely between two entries
-    allocated one after the other, whose drain order changes no value read),
-    and a miss count whose inverted bit still reaches 7 at the eighth miss (run
-    records 16, 19 and 21).
+  - The mutant survivors: in the bank a reset term hidden by the reset sweep,
+    an enable stuck at 1 whose extra reads nothing takes, and compactor loads
+    outside test mode; at the top a clear term that no port can see, an
+    inverted age bit, and a miss count whose inverted bit still reaches 7 at
+    the eighth miss (run records 16, 19 and 21).
   - The testbench does not see a macro that holds its clean rows while the
     queue head does not need it, nor a drain-row bit stuck at the value that
     the buffer run's rows give it.
   - The SRAM models have typical views only, so every SRAM-based figure is an
     estimate.
   - The floorplan check counts SLVT at detailed placement.
-  - The flat timing check reads the slow-corner SPEF at both corners. The
-    platform's single set of extraction rules makes it differ from the fast
-    one only in the last digit of a few coupling capacitances (run 19).
   - The outline and macro-side measurements count track blocking
     approximately, and the global route's use counts a macro's blockage as
     use over the macro on M2 to M4.
-  - The sign-off samples DRC windows; with the four extra draws at each level
-    the union covers 80 of the bank's 126 windows and 257 of the top's 540, not
-    the whole die (run record 26).
+  - The sign-off samples DRC windows; the union of the draws covers 308 of
+    the top's 540 windows and 80 of the bank's 126 (release 1.4), not the
+    whole die.
+
+## Release 1.5
+
+Release 1.5 is commit f00ea01 with its records, built and checked by run 30
+(`runs/29_release.rst`, which also holds run 29, the record run). It adds status
+page 2, two counts of the updates with misprediction (specification, section
+8.5), as a metal-only ECO on the base layers of release 1.4. A checkout
+rebuilds release 1.4's base of both levels exactly, `make check-base` holds it
+to the digests of run 27's build, and `make eco` applies `eco/status_page_2.patch`
+(RTL, model, testbench and reset bench) to a copy of the sources and wires the
+change onto 123 spares of the spine's south end. The ECO changes the masks M1
+to M5 and V1 to V4 and keeps every other layer of release 1.4 (run record 28).
+It hands off the ECO's top views and release 1.4's bank views, with the
+masks named in the manifest (`doc/integration.rst`, sections 11 and 12.3).
+The bank, the base top and the ECO's top are signed off. Excerpts of the
+sign-off's logs and of the own checks are in `runs/signoff/*_run30.txt`, and
+the spine's south end after the ECO is pictured in `runs/28_eco_south.png`.
 
 ## Release 1.4
 
@@ -241,6 +251,7 @@ Both levels were signed off.
 | `designs/` | design descriptions read by the sign-off command |
 | `scripts/`, `tests/` | the project's own checks, their benches and planted faults |
 | `doc/` | specification, interface, integration notes, plan review |
+| `eco/` | the ECO's patch of release 1.5 (RTL, model, testbench, reset bench) and the digests of release 1.4's base |
 | `runs/` | table of runs, a record of each run that decided something, sign-off excerpts, `signoff.csv` |
 
 ## Building and testing
@@ -255,8 +266,8 @@ results go to `build/`.
 | `make ci` | the test command, run by `.ci/run` |
 | `make bank` | the bank from RTL to GDS and its views for the top |
 | `make top` | the top from RTL to GDS, with the banks merged |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels, with a manifest, in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout, the sign-off command at each level, then the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars, in a run of its own) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of the bank and of the ECO's top, with a manifest, in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout, the base check, the ECO, the sign-off command on the bank, the base top and the ECO's top, then the own checks on both tops (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars, in a run of its own) |
 | `make check-scan check-reset-x check-flat-timing check-bist-gate check-capture-gate` | the own checks on the routed netlists |
 | `make report-clocks` | clock insertion and skew at the port registers, and the SLVT share |
 | `make report-outline` | the top's global-route use per layer and along the spine with a map, pin room, row use and channel contents |
@@ -264,11 +275,14 @@ results go to `build/`.
 | `make report-hold` | each level's hold buffers by class of path, and hold slack by class at global route and routed, with the loss between them |
 | `make report-spares` | each level's spares by kind and cluster, every register's reach to a complete cluster, the ties, the final database against the floorplan, and the global-route use over each cluster |
 | `make report-spare-clock` | each spare flop's clock arrival against its leaf, and the spares' power |
-| `make eco ECO_PATCH=CHANGE.patch [ECO_LEVEL=top] [ECO_BASE=build]` | a metal-only ECO of a routed level on its spares, in `build/eco_top/`; `make eco-signoff` signs it off with `signoff/tobago_bpu_eco.toml` |
-| `make check-own-faults check-floorplan-faults check-spare-faults` | each own check seen to fail on a planted bad input |
+| `make eco [ECO_PATCH=CHANGE.patch] [ECO_LEVEL=top] [ECO_BASE=build]` | a metal-only ECO of a routed level on its spares (by default the patches in `eco/`), in `build/eco_top/`; `make eco-signoff` signs it off with `signoff/tobago_bpu_eco.toml` |
+| `make check-base` | the rebuilt base of both levels against the digests of release 1.4 |
+| `make check-eco-own`, `make report-spares-eco` | the own checks and the spare inventory on the ECO's top |
+| `make check-own-faults check-floorplan-faults check-spare-faults check-eco-spare-faults check-base-fault` | each own check seen to fail on a planted bad input |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the bank's flow through global placement with an equivalence check of
+levels, `signoff run --only design,bench` on the ECO's configuration after
+applying `eco/` to a copy of the sources, the bank's flow through global placement with an equivalence check of
 that netlist against the RTL, `signoff run --early` on both levels, and the
 floorplan and scan check of the placed bank and of the placed top (the top's
 from release 1.2 on; `CI_TOP_LAYOUT=0` leaves it out).
