@@ -768,21 +768,21 @@ The ECO takes 123 spares in the eight status clusters c00 and c02 to c07, as
 given below with the share of each kind that those clusters hold. No kind
 takes more than half.
 
-=======  ====  ==============  =====
-Kind     Used  Status clusters Share
-=======  ====  ==============  =====
-flop     16    32              50%
-or2      28    64              44%
-inv1     21    48              44%
-oai21    20    40              50%
-aoi21    16    40              40%
-and2     10    32              31%
-nand2    4     8               50%
-nor2     3     8               38%
-inv2     2     8               25%
-oai22    2     8               25%
-xnor2    1     8               13%
-=======  ====  ==============  =====
+=======  ====  ===============  =====
+Kind     Used  Status clusters  Share
+=======  ====  ===============  =====
+flop     16    32               50%
+or2      28    64               44%
+inv1     21    48               44%
+oai21    20    40               50%
+aoi21    16    40               40%
+and2     10    32               31%
+nand2    4     8                50%
+nor2     3     8                38%
+inv2     2     8                25%
+oai22    2     8                25%
+xnor2    1     8                13%
+=======  ====  ===============  =====
 
 After the ECO, 591 spares of the spine are free (52 flops), 21 of the 26
 clusters still hold every kind, and c04 and c05 hold 9 free cells each. The
@@ -792,13 +792,13 @@ from a register to a cluster that still holds every kind is 22.95 um, above
 the 20 um of the specification's spare grid, so a next change at the spine's
 south end will reach further.
 
-The ECO's 16 registers, the two counts, sit on spare flops and are not
-scanned. They are 0.38% of the top's 4,163 flops after the ECO. A stuck-at
-fault in them or in the 107 gates that feed them is seen only by a functional
-test that reads page 2.
+The ECO's 16 registers, the two counts, sit on spare flops (named
+spare_cNN_flop_K) and are not scanned. They are 0.38% of the top's 4,163 flops
+after the ECO. A stuck-at fault in them or in the 107 gates that feed them is
+seen only by a functional test that reads page 2.
 
 =========================  ==========================================
-Register                   Spare flops (spare_ left out)
+Register                   Spare flops (prefix spare dropped)
 =========================  ==========================================
 mispredict_count[7:0]      c04_flop_1, c02_flop_2, c02_flop_3,
                            c05_flop_1, c05_flop_2, c05_flop_0,
