@@ -235,6 +235,7 @@ FORCE:
 -include flow/eco/eco.mk
 -include flow/eco/base.mk
 -include flow/eco/eco_checks.mk
+-include grade/grade.mk
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -278,7 +279,9 @@ handoff: bank top eco
 # Both levels from a clean checkout to GDS, the check of the rebuilt base
 # against release 1.4, the ECO on that base, then the sign-off command on the
 # bank, the base top and the ECO's top, and the project's own checks on both
-# tops. Every step runs, and the target fails if any of them failed.
+# tops. The 1 GHz grade is built beside them, in its own folder, and then
+# signed off and checked the same way (grade/grade.mk). Every step runs, and
+# the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_ARGS  ?=
@@ -288,10 +291,17 @@ OWN_CHECKS    := check-scan check-reset-x check-flat-timing check-bist-gate chec
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory bank top || exit 1; \
+	mkdir -p $(GRADE_DIR); \
+	$(MAKE) --no-print-directory handoff-grade > $(GRADE_DIR)/handoff.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory check-base || failed=1; \
 	$(MAKE) --no-print-directory handoff || exit 1; \
 	signoff run signoff/tobago_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/tobago_bpu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/tobago_bpu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) check-eco-own || failed=1; \
+	wait $$grade || { tail -20 $(GRADE_DIR)/handoff.log; echo "signoff: the $(GRADE) grade did not build"; exit 1; }; \
+	tail -1 $(GRADE_DIR)/handoff.log; \
+	signoff run signoff/tobago_bank_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/tobago_bpu_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory grade-checks || failed=1; \
 	test $$failed -eq 0
