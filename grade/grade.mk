@@ -16,7 +16,7 @@
 GRADE          ?= 1ghz
 GRADE_PERIOD_1ghz := 1.000
 GRADE_PERIOD   := $(GRADE_PERIOD_$(GRADE))
-GRADE_DIR      := build/$(GRADE)
+GRADE_DIR      ?= build/$(GRADE)
 GRADE_SRC      := $(GRADE_DIR)/src
 GRADE_OUT      := $(GRADE_DIR)/out
 GRADE_PATCHES  := eco/status_page_2.patch $(sort $(wildcard grade/$(GRADE)/*.patch))

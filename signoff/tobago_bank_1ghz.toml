@@ -84,4 +84,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Power
 # -----------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.000"

@@ -113,4 +113,4 @@ reason = "an update reads no block address bit above 21 (upd_data[49:24]), and t
 # Power
 # -----------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.000"
