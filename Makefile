@@ -286,7 +286,7 @@ handoff: bank top eco
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_ARGS  ?=
 OWN_CHECKS    := check-scan check-reset-x check-flat-timing check-bist-gate check-capture-gate \
-                 check-floorplan-bank check-floorplan-top report-spares
+                 check-floorplan-bank check-floorplan-top report-spares check-slvt
 
 signoff:
 	@failed=0; \

@@ -15,7 +15,7 @@ endif
         check-estimated-parasitics check-own-faults \
         check-bist-gate check-bist-gate-bench check-bist-gate-macros check-capture-gate \
         report-clocks report-clocks-slow report-clocks-fast report-outline report-halo \
-        report-hold
+        report-hold check-slvt
 
 # -----------------------------------------------------------------------------
 # Netlists
@@ -272,6 +272,23 @@ report-clocks-slow report-clocks-fast: report-clocks-%:
 	@echo "$@: $$(grep -m 1 '^clock figures: ' $(CHECK_OUT)/clock_figures_$*.out)"
 
 # -----------------------------------------------------------------------------
+# SLVT share
+# -----------------------------------------------------------------------------
+# The specification allows at most 25% SLVT cells in each level. The floorplan
+# check counts them at detailed placement; this check counts each final
+# netlist, clock tree, repairs, hold buffers and spares included, and tells
+# where they went.
+SLVT_MAX            ?= 25
+
+check-slvt:
+	$(call require,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
+	@mkdir -p $(CHECK_OUT)
+	@python3 scripts/slvt_report.py bank=$(BANK_FINAL_NETLIST) top=$(TOP_FINAL_NETLIST) \
+	  --max $(SLVT_MAX) --out $(CHECK_OUT)/slvt.rpt > $(CHECK_OUT)/slvt.out 2>&1 || \
+	  { echo "$@: $$(grep -m 1 'FAIL' $(CHECK_OUT)/slvt.out)"; exit 1; }
+	@echo "$@: $$(grep 'slvt report:' $(CHECK_OUT)/slvt.out | sed 's/slvt report: //' | paste -sd ';' -)"
+
+# -----------------------------------------------------------------------------
 # Outline measurement
 # -----------------------------------------------------------------------------
 # Global-route use per layer and along the spine's height with its map, pins
@@ -401,7 +418,7 @@ FAULT_DATABASE      ?= build/bank/detail.odb
 FAULT_NETLIST       ?= build/bank/detail.v
 FAULT_CASES         := scan-broken scan-joined scan-inverter scan-report \
                        reset-unreset flat-negative flat-no-spef bist-status \
-                       capture-stuck
+                       capture-stuck slvt-over
 
 .PHONY: $(addprefix own-fault-,$(FAULT_CASES))
 
@@ -571,3 +588,6 @@ report-spare-clock:
 	    > build/$$level/spare_clock.out 2>&1 || { echo "$@: FAIL $$level, see build/$$level/spare_clock.out"; exit 1; }; \
 	  echo "$@: $$level: $$(grep '^flops' build/$$level/spare_clock.rpt); $$(grep '^spares' build/$$level/spare_clock.rpt)"; \
 	done
+
+own-fault-slvt-over:
+	$(call expect_failure,slvt_over,top 40.00% SLVT,check-slvt TOP_FINAL_NETLIST=tests/cases/slvt_over.v)

@@ -32,14 +32,16 @@ TOP_PLACED_DEF     ?= build/top/detail.def
 CI_STEPS           := ci-function-bank \
                       ci-function-top \
                       ci-function-eco \
+                      ci-function-grade \
                       ci-flow \
                       ci-early-bank \
                       ci-early-top \
                       ci-floorplan-bank \
-                      $(if $(filter 1,$(CI_TOP_LAYOUT)),ci-floorplan-top)
+                      $(if $(filter 1,$(CI_TOP_LAYOUT)),ci-floorplan-top) \
+                      ci-grade-bank
 
-.PHONY: ci ci-function-bank ci-function-top ci-function-eco ci-early-bank ci-early-top \
-        ci-floorplan-bank ci-floorplan-top check-floorplan-bank check-floorplan-top \
+.PHONY: ci ci-function-bank ci-function-top ci-function-eco ci-function-grade ci-early-bank ci-early-top \
+        ci-floorplan-bank ci-floorplan-top ci-grade-bank check-floorplan-bank check-floorplan-top \
         check-floorplan-faults
 
 # -----------------------------------------------------------------------------
@@ -72,6 +74,17 @@ ci-function-top:
 # page 2 runs, runs on the patched RTL.
 ci-function-eco: build/eco_top/tobago_bpu.json
 	signoff run signoff/tobago_bpu_eco.toml --only design,bench -j $(CI_THREADS) --out $(CI_OUT)/eco_function
+
+# The 1 GHz grade's configurations read the grade's copy of the sources.
+# Without an RTL patch of the grade's own, its RTL and bench are those of
+# ci-function-eco, so CI runs the grade's lock and design checks alone; with
+# one, the bench runs on the grade's RTL too.
+GRADE_RTL_PATCHES  = $(wildcard grade/$(GRADE)/*.patch)
+CI_GRADE_FUNCTION  = lock,design$(if $(GRADE_RTL_PATCHES),$(comma)bench)
+
+ci-function-grade: grade-source
+	signoff run signoff/tobago_bank_$(GRADE).toml --only $(CI_GRADE_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/grade_bank_function
+	signoff run signoff/tobago_bpu_$(GRADE).toml --only $(CI_GRADE_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/grade_top_function
 
 # -----------------------------------------------------------------------------
 # Constraints on the placed bank and the synthesized top
@@ -113,6 +126,15 @@ build/bank/pdn.def: build/bank/pdn.odb
 ci-floorplan-bank: check-floorplan-bank
 
 ci-floorplan-top: check-floorplan-top
+
+# The grade's bank to detailed placement, its constraints and taps there, and
+# the floorplan rules, which count its SLVT share at that stage, then the
+# grade top's constraints on its synthesized netlist
+ci-grade-bank: grade-source
+	$(GRADE_MAKE) build/bank/detail.def build/bank/pdn.def build/top/synth.v
+	signoff run signoff/tobago_bank_$(GRADE).toml --early $(GRADE_OUT)/bank/detail.def -j $(CI_THREADS) --out $(CI_OUT)/grade_bank_early
+	$(GRADE_MAKE) check-floorplan-bank
+	signoff run signoff/tobago_bpu_$(GRADE).toml --early $(GRADE_OUT)/top/synth.v -j $(CI_THREADS) --out $(CI_OUT)/grade_top_early
 
 check-floorplan-bank: $(BANK_START_DEF) $(BANK_PLACED_DEF)
 	$(check_bank) FLOORPLAN_DEF=$(BANK_PLACED_DEF) $(FLOORPLAN_CHECK)

@@ -80,9 +80,10 @@ clean-grade:
 # make report-path-classes [CLASS_ROOT=DIR] [CLASS_OUT=DIR]
 #   Times the routed levels in CLASS_ROOT (default: the 850 MHz build) with the
 #   grade's constraints, each level alone and both flat, setup at SS and hold
-#   at FF in func and bist, and groups the endpoints by path class.
+#   at FF in func, bist and shift, and groups the endpoints by path class.
 CLASS_ROOT     ?= build
 CLASS_SDC_DIR  ?= grade/$(GRADE)/constraints
+CLASS_MODES    ?= func bist shift
 CLASS_OUT      ?= build/path_classes
 CLASS_RUNS     := $(foreach level,bank top flat,$(foreach corner,slow fast,$(CLASS_OUT)/$(level)_$(corner).rpt))
 
@@ -93,7 +94,7 @@ report-path-classes: $(CLASS_RUNS)
 $(CLASS_OUT)/%.rpt: FORCE
 	@mkdir -p $(@D)
 	@level=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	CLASS_LEVEL=$$level CLASS_CORNER=$$corner CLASS_SDC_DIR=$(CLASS_SDC_DIR) \
+	CLASS_LEVEL=$$level CLASS_CORNER=$$corner CLASS_MODES="$(CLASS_MODES)" CLASS_SDC_DIR=$(CLASS_SDC_DIR) \
 	  CLASS_BANK_NETLIST=$(CLASS_ROOT)/bank/final.v CLASS_BANK_SPEF=$(CLASS_ROOT)/bank/tobago_bank_$$corner.spef \
 	  CLASS_BANK_LIBERTY=$(CLASS_ROOT)/bank/tobago_bank_$$corner.lib \
 	  CLASS_TOP_NETLIST=$(CLASS_ROOT)/top/tobago_bpu_final.v CLASS_TOP_SPEF=$(CLASS_ROOT)/top/tobago_bpu_$$corner.spef \
@@ -150,20 +151,24 @@ signoff-grade:
 	test $$failed -eq 0
 
 # make report-path-classes-placed CLASS_STANDIN_BANK="LATENCY OCV" CLASS_STANDIN_TOP="LATENCY OCV"
-#   Times each level after placement repair, in func at SS, with the tree
-#   stood in by its expected insertion and the cost of its OCV and skew.
-CLASS_STANDIN_BANK ?= 300 55
-CLASS_STANDIN_TOP  ?= 500 31
+#   Times each level after placement repair at SS, in func and in bist, each
+#   in a session of its own, with the tree stood in by its expected insertion
+#   and the cost of its OCV and skew (the grade's clock figures).
+CLASS_STANDIN_BANK ?= 215 45
+CLASS_STANDIN_TOP  ?= 420 15
+CLASS_PLACED       := $(foreach level,bank top,$(foreach mode,func bist,$(CLASS_OUT)/placed_$(level)_$(mode).rpt))
 
 .PHONY: report-path-classes-placed
-report-path-classes-placed: $(CLASS_OUT)/placed_bank_slow.rpt $(CLASS_OUT)/placed_top_slow.rpt
+report-path-classes-placed: $(CLASS_PLACED)
 	@for report in $^; do sed -n '4,$$p' $$report | grep -v '  -$$' ; done
 
-$(CLASS_OUT)/placed_%_slow.rpt: FORCE
+$(CLASS_OUT)/placed_%.rpt: FORCE
 	@mkdir -p $(@D)
-	@CLASS_STAGE=placed CLASS_LEVEL=$* CLASS_CORNER=slow CLASS_MODES=func CLASS_SDC_DIR=$(CLASS_SDC_DIR) \
-	  CLASS_DB=$(CLASS_ROOT)/$(if $(filter bank,$*),bank/repair.odb,top/detail.odb) \
-	  CLASS_STANDIN="$(if $(filter bank,$*),$(CLASS_STANDIN_BANK),$(CLASS_STANDIN_TOP))" \
+	@level=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
+	if [ $$level = bank ]; then db=bank/repair.odb; standin="$(CLASS_STANDIN_BANK)"; \
+	else db=top/detail.odb; standin="$(CLASS_STANDIN_TOP)"; fi; \
+	CLASS_STAGE=placed CLASS_LEVEL=$$level CLASS_CORNER=slow CLASS_MODES=$$mode CLASS_SDC_DIR=$(CLASS_SDC_DIR) \
+	  CLASS_DB=$(CLASS_ROOT)/$$db CLASS_STANDIN="$$standin" \
 	  CLASS_BANK_LIBERTY=$(CLASS_ROOT)/bank/tobago_bank_slow.lib \
 	  CLASS_REPORT=$@ $(TIMER) -log $(CLASS_OUT)/placed_$*.log scripts/path_classes.tcl > $(CLASS_OUT)/placed_$*.out 2>&1 \
 	  && grep -q '^path classes: .* written' $(CLASS_OUT)/placed_$*.out \

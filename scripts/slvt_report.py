@@ -4,7 +4,10 @@
 # Where a netlist's SLVT cells went, by role
 # =============================================================================
 #
-# Usage: slvt_report.py LEVEL=NETLIST.. [--out FILE]
+# Usage: slvt_report.py LEVEL=NETLIST.. [--out FILE] [--max PCT]
+#
+# With --max, exits 1 when a level's SLVT share of its standard cells, clock
+# tree and spares included, is over PCT.
 
 import argparse
 import re
@@ -67,9 +70,11 @@ def main():
     parser = argparse.ArgumentParser(prog="slvt_report.py")
     parser.add_argument("netlists", nargs="+", help="LEVEL=NETLIST")
     parser.add_argument("--out")
+    parser.add_argument("--max", type=float)
     arguments = parser.parse_args()
 
     lines = []
+    over = []
     for item in arguments.netlists:
         if "=" not in item:
             fail(f"{item} is not LEVEL=NETLIST")
@@ -87,11 +92,19 @@ def main():
             lines.append(f"{label:24s} {total:8d} {low:8d} {100.0 * low / total:12.1f}% {100.0 * low / max(slvt, 1):13.1f}%")
         lines.append(f"{'all standard cells':24s} {cells:8d} {slvt:8d} {100.0 * slvt / cells:12.1f}% {100.0:13.1f}%")
         lines.append("")
+        share = 100.0 * slvt / cells
+        if arguments.max is not None and share > arguments.max:
+            over.append(f"{level} {share:.2f}% SLVT, over {arguments.max:g}%")
+        elif arguments.max is not None:
+            lines.append(f"slvt report: {level} {share:.2f}% SLVT, within {arguments.max:g}%")
+            lines.append("")
     text = "\n".join(lines)
     print(text)
     if arguments.out:
         with open(arguments.out, "w") as handle:
             handle.write(text + "\n")
+    if over:
+        fail("; ".join(over))
 
 
 if __name__ == "__main__":
