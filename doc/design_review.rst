@@ -160,3 +160,150 @@ within the bank height, the 8 um channel, the single-cycle read (about 620 ps of
 about 1,100 ps available), the port budgets, March C- in 2,560 cycles, chains of
 at most 180 flops, the 2% and 1% IR-drop split and the cell estimates were
 recomputed and found sound.
+
+3 The 1 GHz Grade
+=================
+
+The grade's plan (architecture plan, section 12) and its limits were checked
+once before the grade was built, and its closure plan (run record 30) was
+read once more by a reviewer who had no part in it, hunting faults against
+the budgets and at mode changes. G1 to G8 come from the first reading and G9
+to G16 from the second. The grade's specification is section 14 of the
+Tobago-BPU specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 8 28 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At placement the clock is ideal, so rst_n read about +383 ps there and
+       failed once the tree was built. OCV on the uncommon tree and hold at FF
+       are hidden the same way.
+     - high
+     - Each step is judged at placement with the tree's expected insertion and
+       OCV stood in (make report-path-classes-placed) and confirmed after the
+       tree with propagated clocks.
+     - run records 30 and 31 (step 1's stand-in read rst_n at -49.7 ps, the
+       routed top -46.3 ps)
+   * - G2
+     - rst_n starts at about -38 ps and is input delay plus the spine's
+       insertion, so SLVT, sizing and RTL changes cannot close it.
+     - medium
+     - Clock trees of SLVT buffers at both levels, since the spine is balanced
+       against the banks' internal latency.
+     - run record 30 (start -32.3 ps), run record 31 (+100.3 ps), the
+       tobago_bpu_1ghz sign-off slack
+   * - G3
+     - The bank's port budgets are not in the limits, so a grade bank SDC with
+       850 MHz budgets would pass.
+     - medium
+     - The grade's bank SDC derives them from the period (550 and 600 ps), and
+       flat timing holds every boundary path.
+     - the sdc and slack checks of tobago_bank_1ghz, make check-flat-timing on
+       the grade in func, bist and shift at SS and FF
+   * - G4
+     - Both grades' banks share a module name, outline and pins, so the
+       grade's top could take the 850 MHz bank's views and run.
+     - medium
+     - The grade's bank is built in build/1ghz/out, and the grade's top names
+       that bank's views and the tobago_bank_1ghz run's report.
+     - the levels check of tobago_bpu_1ghz, the grade's MANIFEST checksums
+   * - G5
+     - Mapping against 1,000 ps can take the bank past 58% starting
+       utilization on the fixed outline.
+     - medium
+     - Synthesis keeps release 1.5's area, and speed is gained after the start.
+     - make check-floorplan-bank on the grade (57.82%), run record 31
+   * - G6
+     - The bank's worst path is the P3 match (row_q to held_word), which also
+       drives every macro's pins, so early macro clocks take time from it.
+     - high
+     - The macros stay on the register tree, never clocked early; useful skew
+       is held back.
+     - run record 30 (bank rows), run record 31 (P3 match +56.2 ps), the
+       tobago_bank_1ghz sign-off slack
+   * - G7
+     - SLVT counted at detailed placement (15.25% in release 1.5's bank) fails
+       the floorplan check above 25% before the final netlist does.
+     - medium
+     - Timing-driven placement and the repair of detailed placement take no
+       SLVT cell in the grade (2.4% there), and the final netlists are counted
+       by an own check.
+     - make check-floorplan-bank in CI (ci-grade-bank) and make signoff, make
+       check-slvt
+   * - G8
+     - Each port group loses a different share of the 176 ps (80, 88, 97 and
+       106 ps).
+     - low
+     - One row per port group in the measured start.
+     - run record 30 (port rows), run record 31
+   * - G9
+     - The floorplan check read 57.82% on the grade's bank, 11 um2 under its
+       limit, so a grade patch that adds a stage register fails it, and the
+       planned fallback of a write-back depth of 8 would take the start to
+       under 50%, outside the limit on the fixed outline.
+     - medium
+     - Depth 8 is dropped as a fallback on this outline; a grade patch states
+       its area against the headroom, and the check's own figure is recorded.
+     - make check-floorplan-bank on the grade, run records 30 and 31 (no RTL
+       patch was needed)
+   * - G10
+     - Only the floorplan check counted SLVT, at detailed placement, where the
+       grade then barred SLVT; a final netlist over 25% would have passed.
+     - medium
+     - make check-slvt counts each level's final netlist against 25% and runs
+       in make signoff on both grades.
+     - make check-slvt (bank 11.2%, spine 1.8%), own-fault-slvt-over
+   * - G11
+     - rst_n's bound counts the reference register's insertion at launch and
+       ignores it at capture, so its slack follows the tree's insertion and not
+       the reset wire.
+     - medium
+     - The bound is kept as in release 1.5, which is the stricter form, and
+       section 14.2 states that the reset input's slack depends on the
+       spine's insertion.
+     - the rst_n rows of make report-path-classes, the tobago_bpu_1ghz
+       sign-off slack
+   * - G12
+     - CI ran only the lock and design checks of the grade, and no early check
+       of the grade's top, so a grade RTL patch or a wrong top SDC could land
+       unchecked.
+     - medium
+     - CI adds the bench of the grade once it has an RTL patch, and the grade
+       top's early check on its synthesized netlist.
+     - ci-function-grade, ci-grade-bank
+   * - G13
+     - The start claimed hold at release 1.5's +15.7 ps and left shift out,
+       while the new trees and repairs change both.
+     - low
+     - The claim is dropped; the class report times shift at SS and FF, and
+       each step is judged against its own hold figures.
+     - run record 31 (worst hold +14.6 ps in the bank, shift included),
+       make check-flat-timing
+   * - G14
+     - Steps were judged at placement in func alone, with release 1.5's tree
+       as the stand-in, though bist binds the bank and the grade's tree is
+       shorter.
+     - low
+     - The placed report times func and bist, each in its own session, with
+       stand-ins from the grade's clock figures.
+     - make report-path-classes-placed, run record 31
+   * - G15
+     - The start read the 46 ps between launch and capture on the SRAM pins as
+       macros clocked early; without derates they are not early, and the loss
+       is OCV on the tree.
+     - low
+     - Record 30 corrected; the SLVT tree shortens the uncommon tree.
+     - run record 30, make report-clocks on the grade
+   * - G16
+     - The grade's records and documents disagreed: no review rows, a
+       contradicting line on flat hold, and the top's detailed placement
+       comment giving the bank's figures.
+     - low
+     - Rows added here, record 30 and the comment corrected.
+     - this section, run record 30

@@ -808,7 +808,41 @@ dropped_count[7:0]         c03_flop_2, c03_flop_3, c03_flop_0,
                            c02_flop_1, c02_flop_0 (bits 0 to 7)
 =========================  ==========================================
 
-13 Sign-Off Status and Known Weaknesses
+13 The 1 GHz Speed Grade
+========================
+
+Tobago-BPU is also built as a 1 GHz speed grade, a second implementation of
+release 1.5's function, status page 2 included, with clk at 1,000 ps in func and
+bist (Tobago-BPU specification, section 14). The grade keeps the module names,
+outlines, pins, modes and clock structure of release 1.5, and its scan_clk stays
+at 100 MHz. Each grade's views are built into a folder of their own, as given
+below.
+
+=======  ===================  ==================  =======================================
+Grade    Views                Built by            Sign-off configurations
+=======  ===================  ==================  =======================================
+850 MHz  build/handoff        make handoff        tobago_bank, tobago_bpu, tobago_bpu_eco
+1 GHz    build/handoff_1ghz   make handoff-grade  tobago_bank_1ghz, tobago_bpu_1ghz
+=======  ===================  ==================  =======================================
+
+Each folder holds the views of section 11 and a MANIFEST with the SHA-256
+checksum of every view. The first lines of the grade's MANIFEST name the grade
+and its clocks, then the commit and the run that built the views. The grade's
+constraints of each mode (tobago_bank_func.sdc, _bist and _shift, and the same
+for tobago_bpu) carry the 1 GHz budgets. The grade's top is built with status
+page 2 in its RTL and has no metal-only ECO.
+
+Both grades share module names, outlines and pins, so the views of one grade
+can be read in place of the other's without an error. A top must take the bank
+views and the sign-off run of its own grade, and the checksums in each MANIFEST
+tell the two grades' views apart.
+
+The grade's port budgets are given in the Tobago-BPU specification, section
+14.2 for the block and section 14.3 for the banks. Each external delay keeps
+the share of the period that the 850 MHz budget of section 4.1 gives, because
+the fetch unit and branch resolution run on the same 1 GHz clock.
+
+14 Sign-Off Status and Known Weaknesses
 =======================================
 
 The block is signed off at release 1.5. The results of run 30, make signoff

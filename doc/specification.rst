@@ -1132,7 +1132,180 @@ can move a count by half. The sign-off size check counts the synthesized cells
 without buffers and ties against 1.5 times the setting, and read 21,731 of
 66,000 at the bank and 15,159 of 42,000 at the top (run 08).
 
-14 References
+14 1 GHz Speed Grade
+====================
+
+The 1 GHz speed grade is a second implementation of release 1.5's function,
+status page 2 included, for the faster parts of the core. It keeps the outlines
+of release 1.5 (bank 85.968 x 130.140 um, top 198.018 x 260.550 um) and its
+macros, partitions, bank orientations, pin sides, modes and clock structure.
+The grade is signed off at two levels, tobago_bank_1ghz and tobago_bpu_1ghz,
+whose modules keep the names tobago_bank and tobago_bpu. The 850 MHz build stays
+exactly as released. The rules of sections 1 to 13 apply to the grade except
+where this section gives another value.
+
+14.1 Clocks and Modes
+---------------------
+
+The modes and their case analysis are those of section 11.1. The grade's clocks
+are given below.
+
+=====  ========  ========  ===========  ===========
+Mode   Clock     Period    Setup        Hold
+                           uncertainty  uncertainty
+=====  ========  ========  ===========  ===========
+func   clk       1,000 ps  35 ps        8 ps
+bist   clk       1,000 ps  35 ps        8 ps
+shift  scan_clk  10 ns     35 ps        8 ps
+=====  ========  ========  ===========  ===========
+
+BIST runs at speed, at 1 GHz, and scan shift stays at 100 MHz. The latency
+stays at six cycles (section 2.1), and the SRAM read, tag compare and write-back
+buffer bypass stay in one cycle in func and bist.
+
+14.2 Port Budgets
+-----------------
+
+The top's port budgets are measured as in section 13.1, against the mean clock
+arrival at the port registers, and the internal share is the period less the
+external delay and the 35 ps setup uncertainty. Each external delay keeps the
+share of the period that the 850 MHz budget gives (530, 645, 590 and 470 of
+1,176 ps), rounded to the stricter picosecond, because the fetch unit and branch
+resolution run on the same faster clock. The budgets are given below.
+
+=================================  ========  ==========  ==============
+Ports                              External  Internal    Direction
+=================================  ========  ==========  ==============
+req_valid, req_addr_0, req_addr_1  451 ps    514 ps      input
+upd_valid, upd_data                549 ps    416 ps      input
+rst_n, scan_in                     451 ps    514 ps      input
+pred_*, req_ready                  502 ps    463 ps      output
+status_*, upd_ready                400 ps    565 ps      output
+scan_out                           400 ps    565 ps      output
+every data port in shift           4.0 ns    5.965 ns    both
+=================================  ========  ==========  ==============
+
+rst_n is also bounded to one period (1,000 ps) into the reset synchronizer and
+has no hold check. The bound ignores the synchronizer's clock latency, while
+the input delay counts from the spine's mean clock arrival, so the reset
+input's slack is the period less the spine's insertion, the input delay and
+the wire, and it falls as the spine's tree grows. test_mode, scan_en and the clock that a mode does not use
+take no budget, and req_ready and upd_ready take the budgets of their edges, as
+in section 13.1.
+
+Because each port group keeps its external share, each loses a different part
+of the 176 ps by which the period shrinks. The internal share falls by 80 ps
+for the update inputs, 88 ps for the predictions and req_ready, 97 ps for the
+request inputs, rst_n and scan_in, and 106 ps for the status outputs, upd_ready
+and scan_out. The budget in shift does not change.
+
+14.3 Bank Budgets
+-----------------
+
+The bank keeps one set of budgets, valid in both mirrored orientations for the
+reasons given in section 13.2. Inputs from the spine arrive at 55% of the period
+(550 ps), and outputs must leave by 40% of it, which is an output delay of 60%
+(600 ps). The grade's bank constraints derive both from the period. The budgets
+are given below, with the internal share the period less the external delay and
+the setup uncertainty.
+
+=============  ==========  =========================  ==========
+Ports          Modes       External                   Internal
+=============  ==========  =========================  ==========
+every input    func, bist  55% of the period, 550 ps  415 ps
+every output   func, bist  60% of the period, 600 ps  365 ps
+every port     shift       4.0 ns                     5.965 ns
+=============  ==========  =========================  ==========
+
+These budgets are the project's own constraints and not among the
+specification's limits. Flat timing across both levels holds every boundary
+path.
+
+14.4 Static IR Drop
+-------------------
+
+The SRAM power that the IR-drop analysis takes scales with the clock. The 4 mW
+per fakeram_256x64 and 2 mW per fakeram7_256x32 that the requirements give at
+850 MHz become 4.71 mW and 2.36 mW (times 1,000/850, rounded up). The limits and
+their division between the levels stay as in section 13.3, 1% for each bank and
+2% for the top. The macro power that each level's grid carries is given below.
+It rests on the given SRAM power, so it and every figure based on it are
+estimates.
+
+====================================  ============  ============
+Item                                  Bank          Top
+====================================  ============  ============
+fakeram_256x64                        6 x 4.71 mW   24 x 4.71 mW
+fakeram7_256x32                       1 x 2.36 mW   4 x 2.36 mW
+macro power carried by the grid       30.6 mW       122.5 mW
+macro current at 0.63 V               49 mA         194 mA
+====================================  ============  ============
+
+The standard-cell power is taken from the sustained workload's activity at
+1 GHz and is added to the macro power, as in section 13.3.
+
+14.5 What Stays as in Release 1.5
+---------------------------------
+
+The floorplan rules and the specification's other limits of release 1.5 apply
+to the grade unchanged, as listed below. The outline and the starting
+utilization are fixed, so the speed is gained after the start of placement by
+SLVT cells, sizing and buffering.
+
+===========================  ======================================================
+Item                         Rule
+===========================  ======================================================
+bank starting utilization    56% within 2 points, on the fixed outline (section 12.1)
+channels between partitions  at most 10 um
+SLVT share                   at most 25% of the cells, at detailed placement and in
+                             each level's final netlist
+spare cells                  the clusters of release 1.4 (section 12.4), with a
+                             complete cluster within 20 um of every register
+cell ceilings                44,000 in the bank and 28,000 at the top (section 13.4)
+routing layers               bank up to M6, top up to M7, M8 and M9 for power
+die area                     at most 11,250 um2 for the bank and 51,800 um2 for the top
+bench goals                  2 predictions per cycle, at least 0.75 updates per
+                             cycle, 6 cycles of latency, BIST within 3,500 cycles
+===========================  ======================================================
+
+The floorplan check counts SLVT cells at detailed placement, where the port and
+repair buffers that a later repair swaps back are still counted. The share is
+therefore held within 25% at that stage as well as in the final netlist.
+
+14.6 Sources and Build
+----------------------
+
+The grade is built from a copy of the tracked sources in build/1ghz/src. Status
+page 2's patch (eco/status_page_2.patch) is applied to the copy as the ECO stage
+applies it, then any patch of the grade's own in grade/1ghz/, and the grade's
+constraints and flow files from grade/1ghz/constraints and grade/1ghz/flow are
+then laid over the copy. A patch of the grade's own is an RTL change that moves
+logic between stages within the six cycles. It is applied after page 2's, and
+the 850 MHz build never sees it. Page 2 is then ordinary logic, synthesized,
+placed and scanned with the rest, and the grade's top has no metal-only ECO.
+
+The release's flow runs in the copy, whose build folder leads to build/1ghz/out,
+so the grade's bank is built in a folder of its own. The grade's top reads that
+bank's views and, in its levels check, the verdict of the tobago_bank_1ghz run.
+It never reads the 850 MHz bank, whose module name, outline and pins are the
+same. The build writes the grade's design descriptions to build/1ghz/designs
+with clk at 1.000 ns and passes +period_ns=1.000 to every bench run.
+
+The make targets of the grade are given below.
+
+===================  ==============================================================
+Target               Action
+===================  ==============================================================
+make grade           builds both levels of the grade
+make signoff-grade   builds the grade and signs it off alone, at tobago_bank_1ghz
+                     and then tobago_bpu_1ghz, with the project's own checks on
+                     its top
+make signoff         builds both grades and signs off all five configurations:
+                     tobago_bank, tobago_bpu, tobago_bpu_eco, tobago_bank_1ghz and
+                     tobago_bpu_1ghz
+===================  ==============================================================
+
+15 References
 =============
 
 - "Functional Principles of Cache Memory", section on multiporting. Interleaved
