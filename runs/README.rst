@@ -92,6 +92,15 @@ f00ea01   bank     routed, sign-off      +73.9 ps    +73.9 ps   0          +15.0
 f00ea01   top      routed, sign-off      +59.2 ps    +59.2 ps   0          +16.7     0         0      3,396.5     29
 f00ea01   top      ECO, sign-off         +55.7 ps    +55.7 ps   0          +16.7     0         0      3,396.5     29
 f00ea01   both     flat, own script      +54.1 ps    +54.1 ps   0          +15.7     n/a       n/a    n/a         29
+49046ed   bank 1G  start, own script     -120.4 ps   -132.9 ps  n/a        +15.7     n/a       n/a    n/a         30
+49046ed   top 1G   start, own script     -75.0 ps    -75.0 ps   n/a        +17.1     n/a       n/a    n/a         30
+49046ed   both 1G  start, own script     -120.4 ps   -120.4 ps  n/a        +15.7     n/a       n/a    n/a         30
+1d2ea98+  bank 1G  routed (step 1)       +27.7 ps    +39.8 ps   0          +13.9     0         0      4,117.5     31
+1d2ea98+  top 1G   routed (step 1)       -46.3 ps    -46.3 ps   -46.3      +17.6     0         0      3,402.9     31
+7391383   bank 1G  routed (step 2)       +36.4 ps    +24.2 ps   0          +11.8     0         0      4,101.6     31
+7391383   top 1G   routed (step 2)       +22.0 ps    +22.0 ps   0          +11.8     0         0      3,364.7     31
+64e23fc   bank 1G  routed (step 3)       +44.1 ps    +47.1 ps   0          +14.6     0         0      4,067.2     31
+64e23fc   top 1G   routed (step 3)       +87.0 ps    +87.0 ps   0          +17.2     0         0      3,333.4     31
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
 
 b0f059a+ is trial A of run 20: the outline, pins and checks of 6473282 with the
@@ -122,3 +131,13 @@ tool's own timing after the ECO; the sign-off row is trial 2 with
 the RTL patch alone, whose bench, gatesim and mutant checks failed on the
 base's model. The area column of the ECO rows is the base's, since the ECO adds
 no cell.
+
+The rows marked 1G are the 1 GHz grade, timed at 1,000 ps with the grade's
+constraints. The start rows are release 1.5's build of 49046ed (the same as
+run 27's by the base check), timed by make report-path-classes; their func
+and bist columns are the worst class, and the top's is the spine's history,
+since the reset input's max-delay path (-32.3 ps) is not in the layout tool's
+own figures. 1d2ea98+ is step 1 of run record 31, built from the content of
+1d2ea98 before it was committed, without the grade's flow files. The routed
+rows of the steps are the layout tool's own timing, whose top figures include
+the reset input's path.

@@ -252,6 +252,7 @@ Both levels were signed off.
 | `scripts/`, `tests/` | the project's own checks, their benches and planted faults |
 | `doc/` | specification, interface, integration notes, plan review |
 | `eco/` | the ECO's patch of release 1.5 (RTL, model, testbench, reset bench) and the digests of release 1.4's base |
+| `grade/` | the 1 GHz grade's build (`grade/grade.mk`), constraints (`grade/1ghz/constraints/`) and the flow files it changes (`grade/1ghz/flow/`) |
 | `runs/` | table of runs, a record of each run that decided something, sign-off excerpts, `signoff.csv` |
 
 ## Building and testing
@@ -267,7 +268,10 @@ results go to `build/`.
 | `make bank` | the bank from RTL to GDS and its views for the top |
 | `make top` | the top from RTL to GDS, with the banks merged |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of the bank and of the ECO's top, with a manifest, in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout, the base check, the ECO, the sign-off command on the bank, the base top and the ECO's top, then the own checks on both tops (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars, in a run of its own) |
+| `make signoff` | both levels from a clean checkout, the base check, the ECO, the sign-off command on the bank, the base top and the ECO's top, the own checks on both tops, then the 1 GHz grade built beside them, its bank and top signed off and the own checks on its top (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars, in a run of its own) |
+| `make grade`, `make signoff-grade`, `make handoff-grade` | the 1 GHz grade: both levels to GDS in `build/1ghz/`, then its sign-off (tobago_bank_1ghz, tobago_bpu_1ghz) and own checks alone, and its hand-off views in `build/handoff_1ghz/` |
+| `make report-path-classes [CLASS_ROOT=DIR]`, `make report-path-classes-placed` | slack and failing endpoints by path class with the grade's constraints, routed (each level and flat, SS and FF, func, bist and shift) or placed with the clock tree stood in |
+| `make check-slvt` | the SLVT share of each final netlist against 25%, and where the SLVT cells went |
 | `make check-scan check-reset-x check-flat-timing check-bist-gate check-capture-gate` | the own checks on the routed netlists |
 | `make report-clocks` | clock insertion and skew at the port registers, and the SLVT share |
 | `make report-outline` | the top's global-route use per layer and along the spine with a map, pin room, row use and channel contents |
@@ -285,4 +289,9 @@ levels, `signoff run --only design,bench` on the ECO's configuration after
 applying `eco/` to a copy of the sources, the bank's flow through global placement with an equivalence check of
 that netlist against the RTL, `signoff run --early` on both levels, and the
 floorplan and scan check of the placed bank and of the placed top (the top's
-from release 1.2 on; `CI_TOP_LAYOUT=0` leaves it out).
+from release 1.2 on; `CI_TOP_LAYOUT=0` leaves it out). For the 1 GHz grade it
+runs the lock and design checks of both configurations, places the grade's
+bank and runs its early check and floorplan rules, and runs the grade top's
+early check on its synthesized netlist. It leaves out the grade's bench,
+coverage and mutants (the grade has no RTL patch of its own, so they are the
+ECO's, which CI runs), the grade top's layout and every routed check.
