@@ -7,48 +7,69 @@ request with two fetch-block addresses per cycle and returns two predictions of
 four branch slots each, six cycles later, while it takes branch updates as
 read-modify-writes into the cycles that no prediction uses. It is built in ASAP7
 at 850 MHz (1,176 ps) as four hardened banks (`tobago_bank`, seven SRAM macros
-each) and a spine at the top (`tobago_bpu`), with 28 SRAMs in all.
+each) and a spine at the top (`tobago_bpu`), with 28 SRAMs in all. A 1 GHz
+speed grade of the same function is built on the same outlines and signed
+off as `tobago_bank_1ghz` and `tobago_bpu_1ghz` (release 1.6).
 
 ![Top level after routing, with the spine's cells and its spare clusters (yellow) between the four banks](runs/top.png)
 
 ## Targets and results
 
-The table gives the specification's targets against the figures of run 30,
+The table gives the specification's targets against the figures of run 33,
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
-f00ea01, release 1.5 (record `runs/29_release.rst`). The top's figures are
-those of the ECO's top where they differ from the base's. Figures that rest on
-the SRAM models (typical-only views, and the SRAM power that the requirements
-give) are estimates.
+3710782, release 1.6 (record `runs/32_release.rst`), for the 850 MHz release,
+and of run 32, the grade's record run on the same build inputs, for the 1 GHz
+grade. The 850 MHz top's figures are those of the ECO's top
+where they differ from the base's; the grade has no ECO, and status page 2 is
+ordinary logic in it. Figures that rest on the SRAM models (typical-only
+views, and the SRAM power that the requirements give) are estimates.
 
-| Target | Limit | Measured (run 30) | Where measured |
-|---|---|---|---|
-| Predictions per cycle, sustained workload | at least 2.0 | 2.000 | bench, workload run |
-| Updates accepted per cycle, same workload | at least 0.75 | 0.833 | bench, workload run |
-| Registered address to registered prediction | at most 6 cycles | 6 | bench, workload run |
-| BIST, March C- on all 28 macros | at most 3,500 cycles | 2,576 (RTL), 2,571 to 2,576 (final netlists) | bench, bist run; check-bist-gate |
-| Setup slack at SS 0.63 V 100 C, 5% OCV, every mode | at least 0 | bank +73.9 ps, top +59.2 ps (base) and +55.7 ps (ECO), flat +54.1 ps | sign-off at each configuration, flat script |
-| Hold slack at FF and SS | at least 0 | bank +15.0 ps, top +16.7 ps (base and ECO), flat +15.7 ps | sign-off at each configuration, flat script |
-| Outline | 11,250 um2 bank, 51,800 um2 top | 85.968 x 130.140 um (11,188 um2), 198.018 x 260.550 um (51,594 um2) | sign-off goals (die area) |
-| Starting utilization of the banks, spares counted | 56% (floorplan check: plus or minus 2 points) | 57.3% (56.2% without the spares) | floorplan report and check of the bank |
-| Plain channels between partitions | at most 10 um | 0.228 um between the banks of a column | floorplan check |
-| SLVT share of cells (final netlists) | at most 25% | 1.0% bank, 0.6% spine (release 1.4; the ECO adds RVT spares only) | report-clocks |
-| Static IR drop (estimate) | 1% bank, 2% top | 0.54% bank, 0.95% top | sign-off at each configuration |
-| Power in the workload (estimate) | none | 48.3 mW a bank, 201.8 mW the block | sign-off at each configuration |
-| Scan chains | at most 200 flops, none across a partition | 19 of 174 to 175 per bank, 24 of 172 to 173 in the spine, 100 at the top; the ECO's 16 flops on none | check-scan, report-spares-eco |
-| Synthesized cells (estimates 22,000 a bank, 14,000 spine) | ceiling 44,000 and 28,000 | 21,440 a bank, 15,184 spine (15,504 for the patched spine) | sign-off size check |
-| Spine cells after routing | at most 24,000 with the spares | 22,931 (the ECO adds none) | cells report of the routed spine, report-spares |
-| Spare cells | about 2% (1.5 to 3%), a complete cluster within reach of every register | bank 552 in 24 clusters (1.9%), spine 766 in 26 (3.3%); reach at most 16.0 and 15.3 um against 20 um | report-spares |
-| Status page 2 as a metal-only ECO | no cell added, removed, resized or moved; at most half of each spare kind within reach | 0, 0, 0, 0; 123 spares, at most 50% of a kind; 161 nets rerouted (goal at most 200); masks M1 to M5 and V1 to V4 changed, V5 to M9 kept | sign-off of `signoff/tobago_bpu_eco.toml`, run records 28 and 29 |
+| Target | Limit | 850 MHz (run 33) | 1 GHz grade (run 32) | Where measured |
+|---|---|---|---|---|
+| Clock in func and bist | 1,176 ps and 1,000 ps | 1,176 ps | 1,000 ps | sign-off sdc check |
+| Predictions per cycle, sustained workload | at least 2.0 | 2.000 | 2.000 | bench, workload run |
+| Updates accepted per cycle, same workload | at least 0.75 | 0.833 | 0.833 | bench, workload run |
+| Registered address to registered prediction | at most 6 cycles | 6 | 6 | bench, workload run |
+| BIST, March C- on all 28 macros | at most 3,500 cycles | 2,576 (RTL), 2,571 to 2,576 (final netlists) | 2,576 (RTL), 2,571 to 2,576 (final netlists), at 1 GHz | bench, bist run; check-bist-gate |
+| Setup slack at SS 0.63 V 100 C, 5% OCV, every mode | at least 0 | bank +73.9 ps, top +59.2 ps (base) and +55.7 ps (ECO), flat +54.1 ps | bank +54.0 ps, top +93.7 ps, flat +44.1 ps | sign-off at each configuration, flat script |
+| Hold slack at FF and SS | at least 0 | bank +15.0 ps, top +16.7 ps (base and ECO), flat +15.7 ps | bank +13.1 ps, top +16.7 ps, flat +14.6 ps | sign-off at each configuration, flat script |
+| Outline | 11,250 um2 bank, 51,800 um2 top | 85.968 x 130.140 um (11,188 um2), 198.018 x 260.550 um (51,594 um2) | the same | sign-off goals (die area) |
+| Starting utilization of the banks, spares counted | 56% (floorplan check: plus or minus 2 points) | 57.22% (floorplan check) | 57.82% (floorplan check) | floorplan check of the bank |
+| Plain channels between partitions | at most 10 um | 0.228 um between the banks of a column | the same | floorplan check |
+| SLVT share of cells | at most 25% | 1.0% bank, 0.6% spine | 11.2% bank, 1.8% spine (2.4% and 0.04% at detailed placement) | check-slvt, floorplan check |
+| Static IR drop (estimate) | 1% bank, 2% top | 0.54% bank, 0.95% top | 0.68% bank, 1.11% top (SRAM power 4.71 and 2.36 mW) | sign-off at each configuration |
+| Power in the workload (estimate) | none | 48.3 mW a bank, 201.8 mW the block | 56.5 mW a bank, 235.8 mW the block | sign-off at each configuration |
+| Scan chains | at most 200 flops, none across a partition | 19 of 174 to 175 per bank, 24 of 172 to 173 in the spine, 100 at the top; the ECO's 16 flops on none | 19 of 174 to 175 per bank, 100 at the top of 173 to 175; every spine flop chained, page 2's 16 among them | check-scan, floorplan check |
+| Synthesized cells (estimates 22,000 a bank, 14,000 spine) | ceiling 44,000 and 28,000 | 21,440 a bank, 15,184 spine (15,504 for the patched spine) | 21,945 a bank, 15,579 spine | sign-off size check |
+| Spine cells after routing | at most 24,000 with the spares | 22,931 (the ECO adds none) | 22,299 | cells report of the routed spine |
+| Spare cells | about 2% (1.5 to 3%), a complete cluster within reach of every register | bank 552 in 24 clusters (1.9%), spine 766 in 26 (3.3%); reach at most 16.0 and 15.3 um against 20 um | the same clusters; reach at most 15.8 and 15.3 um | report-spares |
+| Status page 2 as a metal-only ECO | no cell added, removed, resized or moved; at most half of each spare kind within reach | 0, 0, 0, 0; 123 spares, at most 50% of a kind; 161 nets rerouted (goal at most 200); masks M1 to M5 and V1 to V4 changed, V5 to M9 kept | not an ECO: page 2 is synthesized and scanned with the rest | sign-off of `signoff/tobago_bpu_eco.toml`, run records 28 and 29 |
+
+![The 1 GHz grade's top after routing, with the spine's cells and its spare clusters (yellow)](runs/31_grade_top.png)
 
 ## Status
 
-The bank, the base top and the ECO's top are signed off at release 1.5. Run
-30, `make signoff` with the sign-off's release bars from a clean checkout of
-commit f00ea01, gave SIGNOFF PASS at tobago_bank, tobago_bpu and
-tobago_bpu_eco, with the dies within the specification's 11,250 and 51,800
-um2, and every own check passed on the base and on the ECO's top. Run 29, on
-commit 8bc3b00 with the same build inputs, wrote the ECO's record to
-`runs/signoff.csv` first. The pending list (`signoff/pending`) holds no item.
+Release 1.6 adds a 1 GHz speed grade of release 1.5's function. Run 33,
+`make signoff` with the sign-off's release bars from a clean checkout of
+commit 3710782 (its last three sign-offs and the own checks run by hand in
+the same build with the recipe's own commands; run record 32), gave SIGNOFF
+PASS at tobago_bank, tobago_bpu and tobago_bpu_eco, with every own check
+passed on both 850 MHz tops. Its sign-offs of tobago_bank_1ghz and
+tobago_bpu_1ghz and the own checks on the grade's top were still running at
+this commit. Run 32, `make signoff-grade SIGNOFF_ARGS=--record` on commit
+688f717 with the same build inputs, gave SIGNOFF PASS at both grade levels
+(without the release bars, which a record run cannot take) and every own
+check on the grade's top, and wrote the grade's record to `runs/signoff.csv`.
+The pending list (`signoff/pending`) holds no item.
+
+The grade is built from a copy of the sources with status page 2 applied as
+ordinary logic, its own constraints at 1,000 ps (`grade/1ghz/constraints/`)
+and the flow files it changes (`grade/1ghz/flow/`): clock trees of SLVT
+buffers at both levels, and no SLVT cell in placement and its repair. It
+needed no RTL change. It is built in `build/1ghz/`, and its top reads the
+views and the sign-off verdict of its own bank (specification, section 14;
+run records 30 and 31). The 850 MHz build is unchanged: `make check-base`
+passed in run 33, and the ECO's top rebuilt with run 30's checksums.
 
 Release 1.5 adds status page 2, two counts of the branch updates with
 misprediction, to the base layers of release 1.4 as a metal-only ECO. The RTL,
@@ -76,8 +97,23 @@ of release 1.5 is the ECO's patch.
 
 ## Closed and open
 
-Closed (figures from run 30, commit f00ea01; later commits change records,
-documents and tool notes, and no build input):
+Closed (figures from run 33, commit 3710782, and for the grade from run 32,
+commit 688f717, with the same build inputs; later commits
+change records, documents and tool notes, and no build input):
+- The 1 GHz speed grade (release 1.6): specified (specification, section 14;
+  integration notes, section 13), measured on release 1.5's build by path
+  class before planning (run record 30), its plan reviewed twice with every
+  finding in the design review (G1 to G16), closed in three steps each judged
+  at placement with the clock tree stood in and confirmed after routing (run
+  record 31), and signed off at tobago_bank_1ghz and tobago_bpu_1ghz in run 32
+  with every own check passed on its top: scan shift through every chain with
+  page 2's flops on them, four-state reset with page 2 read as 0, flat timing
+  at 1 GHz in func, bist and shift at SS and FF, BIST and capture on the
+  final netlists, the floorplan and chain rules with the SLVT share at
+  detailed placement, the spare report, and the SLVT share of both final
+  netlists (`make check-slvt`, new in this release, with a planted netlist at
+  40% that makes it fail). Its hand-off views are in `build/handoff_1ghz/`
+  with a manifest that names the grade.
 - Specification, interface, integration notes and the plan's review with
   eleven cases (`doc/`), each case naming the run that covers it; reference
   model and self-checking testbench of twelve runs.
@@ -97,8 +133,8 @@ documents and tool notes, and no build input):
   to keep the upper ones is kept (run record 28).
 - The base check (`make check-base`) against release 1.4's digests
   (`eco/base_1.4.sha256`), with a planted moved cell (`make check-base-fault`).
-- Sign-off: SIGNOFF PASS at tobago_bank, tobago_bpu and tobago_bpu_eco in run
-  30 with the release bars, `make signoff` from a clean checkout, with every
+- Sign-off: SIGNOFF PASS at tobago_bank, tobago_bpu and tobago_bpu_eco in runs
+  30 and 33 with the release bars, `make signoff` from a clean checkout, with every
   own check passed on the base and on the ECO's top (scan shift through every
   chain, four-state reset with page 2 read as 0 after reset on the ECO, flat
   timing in func, bist and shift at SS and FF, BIST and capture on the final
@@ -108,9 +144,12 @@ documents and tool notes, and no build input):
 - DRC draws with seeds 1 to 6 on the ECO's top: with the sign-off's sample they
   cover 308 of 540 windows and all 14 windows that hold an ECO wire (run record
   29).
-- CI (`bash .ci/run` in a fresh clone with an empty environment and HOME): 8
-  passed, 0 failed at 99f5ad4 (26 minutes at 8 threads, beside run 29) and at
-  d4e49e5 (37 minutes at 4 threads, beside run 30). It runs the ECO's whole
+- CI (`bash .ci/run` in a fresh clone with an empty environment and HOME): 10
+  passed, 0 failed at 688f717 (89 minutes at 4 threads, beside run 32 at 12
+  jobs and a DRC draw, so the machine was oversubscribed). The grade's steps
+  add its bank's synthesis and placement, its top's synthesis, and four
+  sign-off runs without the bench. Release 1.5's CI gave 8 passed, 0 failed at 99f5ad4 and d4e49e5 (26
+  minutes at 8 threads beside run 29). CI was not timed alone in release 1.6. It runs the ECO's whole
   bench, all twelve runs with the page 2 cases, on the patched RTL (about 2.5
   minutes of it); run alone at 8 threads CI took 20 minutes in release 1.4.
 - The own checks listed above, each seen to fail on a planted bad input
@@ -122,7 +161,32 @@ documents and tool notes, and no build input):
 
 Open:
 - No item is open in the sign-off's pending list.
-- Known weaknesses:
+- Known weaknesses of the 1 GHz grade:
+  - The grade's bank starts at 57.82% utilization, 0.18 points (11 um2) under
+    the floorplan check's limit, so an RTL change that adds registers to the
+    bank needs a new outline. A write-back depth of 8 would take the start
+    under 50%, so it is no fallback on this outline.
+  - The reset input's slack (+93.7 ps at the grade's top) is the period less
+    the spine's insertion and the input delay, so it follows the tree and not
+    the reset wire; the grade closed it with SLVT clock trees.
+  - The bank's hold at FF is +13.1 ps, 1.9 ps under release 1.5's, and flat
+    timing reads +14.6 ps.
+  - Power in the workload is 17% higher than at 850 MHz (235.8 against 201.8
+    mW, estimates), and the bank's SLVT share is 11.2%, with every clock
+    buffer SLVT.
+  - CI leaves out the grade's bench, coverage and mutants (they equal the
+    ECO's, which CI runs), the grade top's layout and every routed check.
+  - DRC of the grade is sampled: the bank by the sign-off's sample and draws
+    with seeds 1 to 3 (76 of 126 windows), the top by the sign-off's sample
+    alone (108 of 540 windows). The bank's seed 4 and the top's draws were
+    stopped or not started, because a top draw would have taken about two
+    hours beside the release run (run record 32).
+  - The grade's six flow files (`grade/1ghz/flow/`) are whole copies of the
+    release's placement, detailed placement and tree scripts with a few lines
+    changed, so a fix to one of those scripts must be made in both. One set
+    of scripts reading a grade's settings would serve both, but would change
+    the inputs of the release's stages, which `make check-base` holds.
+- Known weaknesses of the 850 MHz release:
   - The ECO's setup slack (+55.7 ps) is 3.5 ps below the base's (+59.2 ps),
     and the base's is below release 1.3's +66.3 ps. The worst path is the reset
     input's maximum delay, which counts from the clock of the register that
@@ -168,13 +232,31 @@ Open:
     the buffer run's rows give it.
   - The SRAM models have typical views only, so every SRAM-based figure is an
     estimate.
-  - The floorplan check counts SLVT at detailed placement.
+  - The floorplan check counts SLVT at detailed placement; the final
+    netlists are counted by `make check-slvt` from release 1.6 on.
   - The outline and macro-side measurements count track blocking
     approximately, and the global route's use counts a macro's blockage as
     use over the macro on M2 to M4.
   - The sign-off samples DRC windows; the union of the draws covers 308 of
     the top's 540 windows and 80 of the bank's 126 (release 1.4), not the
     whole die.
+
+## Release 1.6
+
+Release 1.6 is commit 3710782 with its records, built and checked by run 33
+(`runs/32_release.rst`, which also holds run 32, the grade's record run). It
+adds a 1 GHz speed grade of release 1.5's function on the same outlines,
+macros, partitions and pin sides, signed off as tobago_bank_1ghz and
+tobago_bpu_1ghz. The grade is release 1.4's RTL with status page 2 applied as
+ordinary logic, synthesized and placed against 1,000 ps, with clock trees of
+SLVT buffers and no SLVT cell in placement (specification, section 14; run
+records 30 and 31). The 850 MHz release stays as release 1.5 built it and
+keeps signing off. `make signoff` builds and signs off all five
+configurations, and `make signoff-grade` the grade alone. The grade's
+hand-off views go to `build/handoff_1ghz/` (integration notes, section 13).
+Excerpts of the sign-off's logs and of the own checks are in
+`runs/signoff/*_run33.txt`, and the grade's levels are pictured in
+`runs/31_grade_bank.png` and `runs/31_grade_top.png`.
 
 ## Release 1.5
 
