@@ -32,13 +32,11 @@ runs at the flow's pinned four threads.
   folder with the recipe's own commands, in two streams side by side at six
   sign-off jobs each: the ECO's sign-off and the own checks on both 850 MHz
   tops (check-eco-own included), and the grade's bank, the grade's top and
-  make grade-checks. The first stream ended an hour after the stop; the
-  grade's stream was still running when this record was first committed.
+  make grade-checks. The first stream ended at 23:08 and the second at 00:16
+  (UTC), two hours and a quarter after the stop; every step passed.
 
 Verdicts
 ========
-
-Run 33 (release bars):
 
 .. code-block:: text
 
@@ -47,19 +45,18 @@ Run 33 (release bars):
    SIGNOFF PASS tobago_bpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS tobago_bpu_eco: 31 passed; not applicable: antenna, rebuilt, faults
    check-eco-own: PASS 7 of 7 checks on build/eco_top
+   SIGNOFF PASS tobago_bank_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_bpu_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Run 32 (record run, no release bars):
-
-.. code-block:: text
-
-   SIGNOFF PASS tobago_bank_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS tobago_bpu_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+Each passed its record check (18 of 18 at tobago_bank, 19 of 19 at the other
+four), and run 32 had given SIGNOFF PASS at both grade levels without the
+release bars.
 
 Figures
 =======
 
-The table gives the sign-off's figures of run 32 for the grade against those
-of run 33 for the 850 MHz release.
+The table gives the sign-off's figures of run 33 for the grade against the
+850 MHz release. Run 32 gave the same figures for the grade.
 
 ====================================  ==============  ==============  ==============  ==============
 Figure                                tobago_bank     tobago_bank     tobago_bpu      tobago_bpu
@@ -94,7 +91,8 @@ Own checks
 
 The own checks passed on both 850 MHz tops as in run 30 (excerpts in
 runs/signoff/own_checks_run33.txt), and on the grade's top (make
-grade-checks, on the grade's copy of the sources):
+grade-checks, on the grade's copy of the sources; excerpts in
+runs/signoff/own_checks_grade_run33.txt), as in run 32:
 
 * scan shift through the bank's 19 chains of 174 to 175 flops and the top's
   100 chains of 173 to 175, with every one of the spine's 4,163 scan flops on

@@ -101,6 +101,11 @@ f00ea01   both     flat, own script      +54.1 ps    +54.1 ps   0          +15.7
 7391383   top 1G   routed (step 2)       +22.0 ps    +22.0 ps   0          +11.8     0         0      3,364.7     31
 64e23fc   bank 1G  routed (step 3)       +44.1 ps    +47.1 ps   0          +14.6     0         0      4,067.2     31
 64e23fc   top 1G   routed (step 3)       +87.0 ps    +87.0 ps   0          +17.2     0         0      3,333.4     31
+3710782   bank     routed, sign-off      +73.9 ps    +73.9 ps   0          +15.0     0         0      4,118.2     32
+3710782   top      ECO, sign-off         +55.7 ps    +55.7 ps   0          +16.7     0         0      3,396.5     32
+3710782   bank 1G  routed, sign-off      +54.0 ps    +70.3 ps   0          +13.1     0         0      4,067.2     32
+3710782   top 1G   routed, sign-off      +93.7 ps    +93.7 ps   0          +16.7     0         0      3,333.4     32
+3710782   both 1G  flat, own script      +44.1 ps    +44.1 ps   0          +14.6     n/a       n/a    n/a         32
 ========  =======  ====================  ==========  =========  =========  ========  ========  =====  ==========  ======
 
 b0f059a+ is trial A of run 20: the outline, pins and checks of 6473282 with the

@@ -17,14 +17,13 @@ off as `tobago_bank_1ghz` and `tobago_bpu_1ghz` (release 1.6).
 
 The table gives the specification's targets against the figures of run 33,
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
-3710782, release 1.6 (record `runs/32_release.rst`), for the 850 MHz release,
-and of run 32, the grade's record run on the same build inputs, for the 1 GHz
-grade. The 850 MHz top's figures are those of the ECO's top
+3710782, release 1.6 (record `runs/32_release.rst`), for the 850 MHz release
+and for the 1 GHz grade. The 850 MHz top's figures are those of the ECO's top
 where they differ from the base's; the grade has no ECO, and status page 2 is
 ordinary logic in it. Figures that rest on the SRAM models (typical-only
 views, and the SRAM power that the requirements give) are estimates.
 
-| Target | Limit | 850 MHz (run 33) | 1 GHz grade (run 32) | Where measured |
+| Target | Limit | 850 MHz (run 33) | 1 GHz grade (run 33) | Where measured |
 |---|---|---|---|---|
 | Clock in func and bist | 1,176 ps and 1,000 ps | 1,176 ps | 1,000 ps | sign-off sdc check |
 | Predictions per cycle, sustained workload | at least 2.0 | 2.000 | 2.000 | bench, workload run |
@@ -52,15 +51,15 @@ views, and the SRAM power that the requirements give) are estimates.
 Release 1.6 adds a 1 GHz speed grade of release 1.5's function. Run 33,
 `make signoff` with the sign-off's release bars from a clean checkout of
 commit 3710782 (its last three sign-offs and the own checks run by hand in
-the same build with the recipe's own commands; run record 32), gave SIGNOFF
-PASS at tobago_bank, tobago_bpu and tobago_bpu_eco, with every own check
-passed on both 850 MHz tops. Its sign-offs of tobago_bank_1ghz and
-tobago_bpu_1ghz and the own checks on the grade's top were still running at
-this commit. Run 32, `make signoff-grade SIGNOFF_ARGS=--record` on commit
-688f717 with the same build inputs, gave SIGNOFF PASS at both grade levels
-(without the release bars, which a record run cannot take) and every own
-check on the grade's top, and wrote the grade's record to `runs/signoff.csv`.
-The pending list (`signoff/pending`) holds no item.
+the same build with the recipe's own commands, because the make at the
+loaded machine's pace would not have ended within the working session; run
+record 32), gave SIGNOFF PASS at all five configurations: tobago_bank,
+tobago_bpu and tobago_bpu_eco at 850 MHz, and tobago_bank_1ghz and
+tobago_bpu_1ghz at 1 GHz, with the dies within the specification's 11,250
+and 51,800 um2, and every own check passed on both 850 MHz tops and on the
+grade's top. Run 32, `make signoff-grade SIGNOFF_ARGS=--record` on commit
+688f717 with the same build inputs, wrote the grade's record to
+`runs/signoff.csv` first. The pending list (`signoff/pending`) holds no item.
 
 The grade is built from a copy of the sources with status page 2 applied as
 ordinary logic, its own constraints at 1,000 ps (`grade/1ghz/constraints/`)
@@ -97,15 +96,14 @@ of release 1.5 is the ECO's patch.
 
 ## Closed and open
 
-Closed (figures from run 33, commit 3710782, and for the grade from run 32,
-commit 688f717, with the same build inputs; later commits
+Closed (figures from run 33, commit 3710782, for both grades; later commits
 change records, documents and tool notes, and no build input):
 - The 1 GHz speed grade (release 1.6): specified (specification, section 14;
   integration notes, section 13), measured on release 1.5's build by path
   class before planning (run record 30), its plan reviewed twice with every
   finding in the design review (G1 to G16), closed in three steps each judged
   at placement with the clock tree stood in and confirmed after routing (run
-  record 31), and signed off at tobago_bank_1ghz and tobago_bpu_1ghz in run 32
+  record 31), and signed off at tobago_bank_1ghz and tobago_bpu_1ghz in run 33
   with every own check passed on its top: scan shift through every chain with
   page 2's flops on them, four-state reset with page 2 read as 0, flat timing
   at 1 GHz in func, bist and shift at SS and FF, BIST and capture on the
