@@ -48,8 +48,8 @@ Verdicts
    SIGNOFF PASS tobago_bank_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS tobago_bpu_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Each passed its record check (18 of 18 at tobago_bank, 19 of 19 at the other
-four), and run 32 had given SIGNOFF PASS at both grade levels without the
+Each passed its record check (18 of 18 at both banks, 19 of 19 at the three
+tops), and run 32 had given SIGNOFF PASS at both grade levels without the
 release bars.
 
 Figures
