@@ -169,12 +169,15 @@ outline, so the core routes no signal over the block.
 ---------------
 
 Every block input meets a port register next to its pin, and every output leaves
-from one. The budgets are set against the mean clock arrival at the port
-registers, with 35 ps setup uncertainty and 8 ps hold uncertainty. They assume a
-BUFx4_ASAP7_75t_R driving each input and 5 fF on each output, and the minimum
-delay of every port is 0. The budgets of the specification's limits are given
-below, where the internal share is the period less the external delay and the
-setup uncertainty.
+from one. upd_valid, upd_data[1:0] (the type) and upd_data[51:50] (the
+metadata's bank) also reach a register through logic: the update decode, the
+per-bank select and the compare with the next credit counts into the upd_ready
+register (run record 30 measured this cone as the worst update input path). The
+budgets are set against the mean clock arrival at the port registers, with 35 ps
+setup uncertainty and 8 ps hold uncertainty. They assume a BUFx4_ASAP7_75t_R
+driving each input and 5 fF on each output, and the minimum delay of every port
+is 0. The budgets of the specification's limits are given below, where the
+internal share is the period less the external delay and the setup uncertainty.
 
 =================================  =========  ===========  ========  ==========
 Ports                              Direction  Modes        External  Internal

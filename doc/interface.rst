@@ -340,9 +340,9 @@ for update U.
   lowest-numbered first, so a command of one macro has c = U+3 and is seen by
   every request accepted at edge U+3 or later.
 - When the command waits in the queue, c is later. The bank registers
-  credit_return for the command at edge K = c+2 of its last macro, and every
-  request accepted at edge K-2 or later sees every part of the update. Between
-  edges U+3 and K-3 the order is free per macro, and once a request sees a macro's
+  credit_return for the command at edge K = c+1 of its last macro, and every
+  request accepted at edge K-1 or later sees every part of the update. Between
+  edges U+3 and K-2 the order is free per macro, and once a request sees a macro's
   merged row every later request does too.
 
 7.2 Two Updates to One Row

@@ -445,12 +445,13 @@ enters the buffer at each edge. The priority is:
 
 Only the queue head sends RMW reads, so the commands of one bank are applied in
 acceptance order. An RMW read in P3 cycle c has its data in cycle c+1, where the
-merge runs, and the merged row enters the buffer at edge c+2. A second RMW read of
-the same (macro, row) is not sent before cycle c+2, so it merges with the
-buffered result and no update is lost. A command leaves the queue when every
-macro it touches has been read and merged, and the bank registers credit_return
-at the same edge as the last merged row enters the buffer. When the buffer is
-full, RMW reads wait for a drain.
+merge runs, and the merged row enters the buffer at edge c+2. A macro that takes
+an RMW read in cycle c takes none in cycle c+1, whatever the row, so a second RMW
+read of the same (macro, row) merges with the buffered result and no update is
+lost. A command leaves the queue in the cycle of its last RMW read (c), and the
+bank registers credit_return at edge c+1, one edge before the last merged row
+enters the buffer; the spine adds the pulse to the bank's count in cycle c+1.
+When the buffer is full, RMW reads wait for a drain.
 
 7.3 Visibility
 --------------
@@ -1030,7 +1031,10 @@ synchronizer and has no hold check, because it is asynchronous.
 
 req_ready takes the prediction budget and upd_ready the status budget, because
 each goes to the unit on its own edge. Every top input meets a port register next
-to its pin, and every output leaves from one.
+to its pin, and every output leaves from one. upd_valid, upd_data[1:0] (the type)
+and upd_data[51:50] (the metadata's bank) also reach a register through logic:
+the update decode, the per-bank select and the compare with the next credit
+counts into the upd_ready register.
 
 13.2 Bank Ports
 ---------------
