@@ -327,7 +327,7 @@ block, and it drives one tree to every spine flop, every clock gate and the clk
 pin of each bank. Each bank has its own tree behind its clk pin, with a clock
 buffer of its own for each SRAM. The mux is built from plain gates, so test_mode
 may change only while both clocks are held low, and the unused clock must be held
-low in each mode (scan_clk in func and bist, clk in shift). The timing
+low (scan_clk while test_mode is 0, clk while it is 1). The timing
 constraints assume both.
 
 5.2 Insertion Delay and Skew
@@ -517,9 +517,10 @@ through the update channel. It needs no test pin, and test_mode and scan_en stay
    still returns its prediction.
 3. The sequencer waits for the lookups in flight, clears the fail flags and runs
    2,560 operations. The banks discard their queued commands and buffered writes.
-4. Both ready outputs rise when the run ends. The testbench measured 2,576
-   cycles from edge C to upd_ready (runs 13, 15 and 19), against the
-   specification's limit of 3,500.
+4. Both ready outputs rise when the run ends, upd_ready only once an aging
+   sweep started at edge C-1 has ended (Tobago-BPU interface, section 7.5). The
+   testbench measured 2,576 cycles from edge C to upd_ready (runs 13, 15 and
+   19), against the specification's limit of 3,500.
 5. Send a status request (upd_data[1:0] = 3) for page 0 (upd_data[3:2] = 0). The
    response appears at edge S+2 for a request accepted at edge S.
 6. Read the result from the response: bit 28 is set once a run has completed,
@@ -565,7 +566,8 @@ the final netlists (make check-scan, run 27), and the testbench's scan run
 (+test=scan) checks the block's function in test mode. The testbench's capture
 run (+test=capture) checked 140 predictions through the compactors of all seven
 macros of every bank on the final netlists (make check-capture-gate, run 27). No
-test patterns are delivered.
+test patterns are delivered. rst_n is pulsed after test mode, before functional
+operation (Tobago-BPU interface, section 8).
 
 10 Traffic Rules
 ================
@@ -573,8 +575,8 @@ test patterns are delivered.
 The driving units must keep the rules of the Tobago-BPU interface, section 8.
 The ones that bind the core's design are listed below.
 
-- The update of a prediction is accepted before the 64th request after the
-  predicted request is accepted.
+- An update is accepted before the 64th request after the predicted request is
+  accepted, or dropped; a prediction need not be updated.
 - After a misprediction update accepted at edge U, the redirected request is
   offered no earlier than edge U+2.
 - The metadata is returned unchanged, and no update refers to a prediction made
@@ -585,7 +587,10 @@ Predictions have no back-pressure, so the fetch unit must take pred_valid in eve
 cycle. A status response is a one-cycle pulse and must be captured when it
 appears. req_ready falls for one cycle at each claim, and for the whole of BIST
 and of the reset and initialization sweep. upd_ready follows the banks' credits
-and stays 0 for the whole of an aging sweep and of BIST.
+and stays 0 for the whole of an aging sweep and of BIST. Updates that all touch
+one macro of one bank are accepted at most one every two cycles after the first
+four, because that macro takes no RMW read in the cycle after one (Tobago-BPU
+specification, section 7.2).
 
 11 Hand-Off Views
 =================
@@ -914,9 +919,11 @@ weaknesses are listed below.
   fills and their rows change in every cycle. One of 240 workload seeds from
   61 to 300 gave one (run record 16). A claim is the specification's bound in
   that case (section 7.4 of the specification).
-- A one-request loop with repairs inside it accepted 0.711 to 0.804 updates per
-  cycle over seeds 1 to 10 (mean 0.770) with the held clean rows (run record
-  21), against 0.709 to 0.821 on the RTL of run 15, so some seeds fall under
+- A one-request loop with repairs inside it (the testbench's loop run with
+  repairs left on: 24 older updates outstanding at entry, then 800 cycles of one
+  request, type 1 updates at least 12 cycles apart, 14 to 18 repairs a run)
+  accepted 0.711 to 0.804 updates per cycle over seeds 1 to 10 (mean 0.770)
+  with the held clean rows (run record 21), against 0.709 to 0.821 on the RTL of run 15, so some seeds fall under
   the 0.75 of the sustained workload. The locked testbench cannot select this
   case: its loop run turns repairs off, and no plusarg turns them on, so it was
   measured with a scratch copy that leaves them on, as in run 11. The locked

@@ -388,7 +388,14 @@ C+2.
 - Updates accepted at edge C+2 or later use them for the allocation check, and
   an update accepted at edge C+1 the old ones.
 - An aging sweep's commands queue behind every command accepted before it, in
-  each bank, and a lookup sees each aged row by the rule of section 7.1.
+  each bank, and a lookup sees each aged row by the rule of section 7.1. A branch
+  update accepted at edge C+1 of an aging packet is applied before every command
+  of the sweep in its bank, so the sweep also clears the useful bits that it
+  sets.
+- A configuration packet accepted at edge C+1 of an aging packet: a BIST start
+  runs at once and the sweep runs after it, so req_ready rises when the run ends
+  and upd_ready only when the sweep ends; an aging start restarts the sweep at
+  row 0.
 
 7.6 BIST Start in Mid-Traffic
 -----------------------------
@@ -430,11 +437,12 @@ wait for updates.
 ------------------------
 
 Edges are counted from the first edge that sees rst_n low (Tobago-BPU
-specification, section 10.2). A request or update accepted at edges 1 to 3 is
-lost. Predictions and status responses due at edge 4 or later are not delivered,
-and queued commands and buffered writes are lost, because the sweep that follows
-zeroes every table. Requests accepted at edge 260 after rst_n rises, the first
-possible edge, behave as after any reset.
+specification, section 10.2). A status request accepted at edge 1 is still
+answered at edge 3, and every other request or update accepted at edges 1 to 3
+is lost. Predictions and status responses due at edge 4 or later are not
+delivered, and queued commands and buffered writes are lost, because the sweep
+that follows zeroes every table. Requests accepted at edge 260 after rst_n
+rises, the first possible edge, behave as after any reset.
 
 8 Integration Rules
 ===================
@@ -442,8 +450,10 @@ possible edge, behave as after any reset.
 The unit that drives Tobago-BPU must keep the rules below. Outside them the
 outcome is not defined.
 
-- The update of a prediction must be accepted before the 64th request after the
-  predicted request is accepted, so that at most 63 requests lie between them.
+- A prediction need not be updated. An update that is sent must be accepted
+  before the 64th request after the predicted request is accepted, so that at
+  most 63 requests lie between them, and one that cannot be accepted in time, as
+  during an aging sweep or BIST, is dropped.
   The design detects a checkpoint that has been reused once (64 to 127 requests
   later), clears the history and counts a stale repair.
 - The fetch unit sends the redirected request of a misprediction update accepted
@@ -452,7 +462,10 @@ outcome is not defined.
 - The metadata is returned unchanged, and no update carries the metadata of a
   prediction returned before the last reset.
 - test_mode and scan_en are 0 in functional operation and in BIST. scan_clk is
-  held low outside scan shift and clk is held low in scan shift. test_mode
-  changes only while both clocks are held low and no transfer is in progress,
-  because the clock mux is built from plain gates.
+  held low while test_mode is 0, and clk is held low while test_mode is 1.
+  test_mode changes only while both clocks are held low and no transfer is in
+  progress, because the clock mux is built from plain gates.
+- rst_n is pulsed after test mode, before functional operation. Lookups in test
+  mode keep compactor words as clean rows (Tobago-BPU specification, sections 7.1
+  and 9.3), and scan shift changes every flop.
 - Reserved fields are driven with 0.

@@ -345,10 +345,11 @@ every accepted request, squashed or not. Request A takes entry k = sequence mod
 64 and the sequence bit q = sequence[6], and both go into its metadata. Entry k
 holds:
 
-- the path history after request A's own update (the value that the next request
-  uses), written at edge A+1
+- the path history after request A's own shift, written at edge A+1, also when
+  a repair's load at that edge replaces the shift (request U+1 of repair U)
 - the head pointer before request A's two bits, written at edge A+6 (for a
-  squashed request, the head as it stands at edge A+6)
+  squashed request, the head held before edge A+6, ahead of a repair's load at
+  that edge)
 - the sequence bit q, written at edge A+1
 
 The entries have no reset. An update that carries metadata of a prediction
@@ -479,7 +480,37 @@ under any lookup pattern.
 If credit_claim is registered by the bank at edge K, the spine registers it at
 edge K+1 and req_ready is 0 from edge K+2 to edge K+3. Claims from several banks
 in the same cycle give one low cycle. The claim count of status page 1 counts the
-cycles in which req_ready was held low for a claim, saturating at 255.
+cycles in which req_ready was held low for a claim, saturating at 255. The count
+moves at edge K+2, at which its low cycle begins, so a status request accepted at
+edge S counts a low cycle that begins at edge S+1.
+
+The claims bound the progress of a bank. Let R be the most macros that one
+command touches: 6 for an aging command, 5 for a branch update (four providers
+and the allocation). A queue head that has sent no RMW read for CLAIM_WAIT
+cycles claims in the last of them, and its bank's P3 cycle without a lookup is
+the sixth cycle after that one. Every macro is open to the head then, so it
+reads unless the buffer is full. A full buffer drains at least one entry in that
+cycle, because with no lookup and no RMW read wanted every macro with a buffered
+write drains, and only RMW reads fill the buffer; the head then reads in the
+free cycle of its next claim, CLAIM_WAIT cycles later. Under any lookup pattern,
+each RMW read of a bank therefore comes at most T = 2 x CLAIM_WAIT + 6 = 70
+cycles after the bank's previous RMW read, or after its queue head arrived. This
+holds for any WRITEBACK_DEPTH: a full buffer costs one claim more, and the depth
+sets only how soon it fills. The credits leave at most COMMAND_QUEUE_DEPTH - 1
+commands ahead of a command, each with at most R reads left. Hence, with R = 6
+(and with R = 5 while no aging command is queued):
+
+- Every command is applied, its last merged row in the buffer, within
+  N = COMMAND_QUEUE_DEPTH x R x T + 2 = 1,682 cycles (1,402) of the edge at
+  which it reaches its bank's port register.
+- Outside reset, the initialization sweep, aging and BIST, upd_ready is 0 for at
+  most M = R x T + 1 = 421 consecutive cycles (351). It is 0 then only while a
+  bank has no credit to spare, and no update is accepted until that bank's
+  oldest command, its queue head by the first low edge, has made at most R
+  reads and returned its credit.
+
+N and M are bounds derived from these rules, not measured figures. For
+comparison, run record 11 traced a low run of 37 cycles in a loop that claimed.
 
 8 Configuration, Aging and Status
 =================================
@@ -587,7 +618,8 @@ A configuration packet with the BIST bit set, accepted at edge C, starts a run.
    bist_active is 1, and its buffered writes. No credit is returned for them.
 5. The 2,560 operations run.
 6. bist_active is cleared, every credit count is reloaded to COMMAND_QUEUE_DEPTH,
-   and both ready outputs rise.
+   and both ready outputs rise, upd_ready only once an aging sweep that was
+   started at edge C-1 has ended (Tobago-BPU interface, section 7.5).
 
 The spine ignores credit_return from edge C+1 until the reload, so no count can
 exceed the queue depth and none is lost. Every request accepted before the ready
@@ -633,6 +665,11 @@ the logic on both sides of the macro is controllable and observable by scan. In
 the netlist the compactor's flops are scan flops like every other, so they shift
 while scan_en is 1 and load the word at a capture edge.
 
+While bist_active is 0, the write-data pins carry the row of the macro's next
+drain in every cycle, whether it drains or not and also in a read cycle: its
+oldest buffered row (passing over an entry that is being rewritten in that
+cycle), or 0 when it has none.
+
 9.4 Initialization Sweep
 ------------------------
 
@@ -672,8 +709,10 @@ captures the new value of rst_n.
 
 - Assertion: the internal reset is asserted after edge 3, and every flop loads its
   reset value at edge 4 and later. req_ready and upd_ready are 0 from edge 3. A
-  transfer completed at edges 1 to 3 is accepted and then lost, and no prediction
-  or status response due at edge 4 or later is delivered.
+  status request accepted at edge 1 is still answered at edge 3, with the state of
+  cycle 2. Every other transfer completed at edges 1 to 3 is accepted and then
+  lost, and no prediction or status response due at edge 4 or later is
+  delivered.
 - Release: the internal reset is released after edge 3. The initialization sweep
   then runs for 256 cycles, and req_ready and upd_ready rise together at edge 259.
   The first transfer can complete at edge 260.

@@ -213,11 +213,13 @@ Open:
   - No sign-off configuration exists for an ECO of the bank.
   - A claim at a loop's start remains possible while the history of T5 or T6
     fills (one of 240 workload seeds from 61 to 300, run record 16).
-  - A one-request loop with repairs inside it accepts 0.711 to 0.804 updates
-    per cycle over seeds 1 to 10 (mean 0.770) with the held clean rows, so
-    seed 8 falls under 0.75 (run record 21). The testbench's loop run turns
-    repairs off and no plusarg turns them on, so it was measured with a
-    scratch copy; the testbench's own loop run gives 0.816 to 0.830.
+  - A one-request loop with repairs inside it (24 older updates outstanding,
+    800 cycles of one request, type 1 updates at least 12 cycles apart, 14 to
+    18 repairs a run) accepts 0.711 to 0.804 updates per cycle over seeds 1 to
+    10 (mean 0.770) with the held clean rows, so seed 8 falls under 0.75 (run
+    record 21). The testbench's loop run turns repairs off and no plusarg
+    turns them on, so it was measured with a scratch copy; the testbench's
+    own loop run gives 0.816 to 0.830.
   - The bank sends one RMW read a cycle, so an aging sweep under traffic is
     long.
   - The mutant survivors: in the bank a reset term hidden by the reset sweep,
