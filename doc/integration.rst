@@ -198,9 +198,9 @@ also bounded to one period into the reset synchronizer, and has no hold check.
 --------------
 
 Each bank partition has one set of budgets, which holds in both orientations (R0
-and MY), because its pins always face the spine and every bank port meets a port
-register on both sides. The budgets of signoff/tobago_bank.toml are given below.
-The driver and load are those of the block's ports.
+and MY), because its pins always face the spine and every timed bank port meets
+a port register inside the bank. The budgets of signoff/tobago_bank.toml are
+given below. The driver and load are those of the block's ports.
 
 =============  =========  ===========  =========================  ==========
 Ports          Direction  Modes        External                   Internal
@@ -853,33 +853,43 @@ the fetch unit and branch resolution run on the same 1 GHz clock.
 14 Sign-Off Status and Known Weaknesses
 =======================================
 
-The block is signed off at release 1.5. The results of run 30, make signoff
-from a clean checkout of commit f00ea01 with the sign-off's release bars
-(--release), are given below for each configuration. The sign-off command
-refuses --record and --release in one run, so run 29, on commit 8bc3b00 with
-the same build inputs, wrote the ECO's 17 figures to runs/signoff.csv first,
-and run 30 compared its own with them. The dies are 11,188 um2 for the bank
-and 51,594 um2 for the top, against the specification's 11,250 and 51,800
-um2.
+The block is signed off at release 1.6, at 850 MHz (release 1.5's build) and
+as the 1 GHz grade (section 13). Run 33, make signoff from a clean checkout of
+commit 3710782 with the sign-off's release bars (--release), gave the results
+below for each configuration. The last three sign-offs and the own checks ran
+by hand in the same build with the recipe's own commands, because the make at
+the loaded machine's pace would not have ended within the working session (run
+record 32). The sign-off command refuses --record and --release in one run, so
+run 29 (commit 8bc3b00) wrote the 850 MHz figures to runs/signoff.csv and run 32
+(commit 688f717) the grade's, each with the same build inputs, and run 33
+compared its own with them. Both grades have dies of 11,188 um2 for the bank
+and 51,594 um2 for the top, against the specification's 11,250 and 51,800 um2.
 
-===============  ============  ======  ==========================================
-Configuration    Verdict       Passed  Open or failed
-===============  ============  ======  ==========================================
-tobago_bank      SIGNOFF PASS  29      none
-tobago_bpu       SIGNOFF PASS  30      none
-tobago_bpu_eco   SIGNOFF PASS  31      none
-own checks       pass          9       none
-===============  ============  ======  ==========================================
+=================  ============  ======  ====================
+Configuration      Verdict       Passed  Open or failed
+=================  ============  ======  ====================
+tobago_bank        SIGNOFF PASS  29      none
+tobago_bpu         SIGNOFF PASS  30      none
+tobago_bpu_eco     SIGNOFF PASS  31      none
+tobago_bank_1ghz   SIGNOFF PASS  29      none
+tobago_bpu_1ghz    SIGNOFF PASS  30      none
+own checks         pass          9       none
+own checks, 1 GHz  pass          9       none
+=================  ============  ======  ====================
 
-The own checks are the base check against release 1.4, and scan shift, the
-four-state reset check, flat timing at both corners, BIST through every
-partition, capture through every collar, the floorplan and scan rules and the
-spare report, on the final netlists and databases of the base and of the
-ECO's top. Flat timing gave +15.7 ps of hold slack at FF in every mode and
-+54.1 ps of setup slack at SS on both tops (section 4.3, estimates). The
-sign-off samples DRC windows, 36 of the bank's 126 and 108 of the top's 540;
-draws with seeds 1 to 6 on the ECO's top cover every window that holds an ECO
-wire (run record 29). The sign-off's pending list holds no item. The known
+The own checks at 850 MHz are the base check against release 1.4, and scan
+shift, the four-state reset check, flat timing at both corners, BIST through
+every partition, capture through every collar, the floorplan and scan rules
+and the spare report, on the final netlists and databases of the base and of
+the ECO's top. Flat timing gave +15.7 ps of hold slack at FF in every mode and
++54.1 ps of setup slack at SS on both tops. The grade's own checks are the
+same, on its final netlists and databases, with the SLVT share of both final
+netlists in place of the base check. Flat timing gave +14.6 ps of hold and +44.1 ps of setup at 1 GHz
+(section 4.3, estimates). The sign-off samples DRC windows, 36 of the bank's
+126 and 108 of the top's 540. Draws with seeds 1 to 6 on the ECO's top cover
+every window that holds an ECO wire (run record 29). The grade's bank was drawn
+with seeds 1 to 3 (76 of 126 windows), and its top has the sign-off's sample
+alone (run record 32). The sign-off's pending list holds no item. The known
 weaknesses are listed below.
 
 - The ECO's setup slack is +55.7 ps, 3.5 ps below the base's +59.2 ps, which
@@ -923,8 +933,14 @@ weaknesses are listed below.
   repairs left on: 24 older updates outstanding at entry, then 800 cycles of one
   request, type 1 updates at least 12 cycles apart, 14 to 18 repairs a run)
   accepted 0.711 to 0.804 updates per cycle over seeds 1 to 10 (mean 0.770)
-  with the held clean rows (run record 21), against 0.709 to 0.821 on the RTL of run 15, so some seeds fall under
-  the 0.75 of the sustained workload. The locked testbench cannot select this
+  with the held clean rows (run record 21), against 0.709 to 0.821 on the RTL
+  of run 15, so some seeds fall under the 0.75 of the sustained workload.
+  0.711 is not the floor of such loops. Of 159 loops of this kind with 14 to
+  18 repairs, drawn by a loop generator outside this testbench, 35 (about one
+  in five) fell under 0.75, and the lowest accepted 0.650 with upd_ready at 0
+  in 271 of its 800 cycles (mean 0.780). The rate depends on the tables that
+  a loop's allocations reach and on how often its history changes, not on the
+  repair count alone. The locked testbench cannot select this
   case: its loop run turns repairs off, and no plusarg turns them on, so it was
   measured with a scratch copy that leaves them on, as in run 11. The locked
   testbench's own loop run, without repairs, gave 0.816 to 0.830 (mean 0.825)

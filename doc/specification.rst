@@ -395,13 +395,16 @@ Each bank holds a write-back buffer of WRITEBACK_DEPTH row writes, each with its
 macro, row and data (64 bits, or 32 for T0). A lookup or an RMW read of a
 (macro, row) takes the youngest buffered copy of that row. The buffer drains into
 the SRAM oldest first per macro, by the order in which the entries were
-allocated. A second write to a buffered row merges into its entry and keeps the
-entry's age. A drain writes the same data that a read would take from the buffer,
-so a drain never changes the value that any read returns.
+allocated, passing over an entry that an RMW read is rewriting in that cycle. A
+second write to a buffered row merges into its entry and keeps the entry's age. A
+drain writes the same data that a read would take from the buffer, so a drain
+never changes the value that any read returns.
 
-Because no younger entry of its macro drains first, an entry drains at the
-latest at its macro's WRITEBACK_DEPTH-th drain after its allocation. Drains need
-free cycles, so the wait in cycles is bounded only while the queue head waits
+An entry is passed over in one cycle for each write merged into it, and in each
+such cycle at most one younger entry of its macro drains first. An entry into
+which k writes merge after its allocation therefore drains at the latest at its
+macro's (WRITEBACK_DEPTH + k)-th drain after its allocation. Drains need free
+cycles, so the wait in cycles is bounded only while the queue head waits
 for the buffer, which leads to a claim (section 7.4) within 32 cycles. While
 lookups hold a macro and no command waits, its entries stay buffered, and every
 read of their rows takes them from the buffer.
@@ -1081,10 +1084,12 @@ counts into the upd_ready register.
 The bank has one set of budgets, valid in both mirrored orientations because its
 pins always face the spine and the wire to the spine has the same length either
 way. Inputs from the spine arrive at 55% of the period (647 ps), and outputs must
-leave by 40% of the period (470 ps). Every bank port meets a port register on
-both sides, so each boundary path is one register, a buffered wire and one
-register. The available time is 1,176 ps less 35 ps uncertainty, with the cell and
-wire delays derated by 5%. The figures below are estimates for the slow corner.
+leave by 40% of the period (470 ps). Every bank port but credit_return meets a
+port register on both sides, so each boundary path is one register, a buffered
+wire and one register. credit_return leaves a bank register and reaches the
+spine's registers through logic, the credit count and the compare into the
+upd_ready register. The available time is 1,176 ps less 35 ps uncertainty, with
+the cell and wire delays derated by 5%. The figures below are estimates for the slow corner.
 
 ==============================================  =============  =============
 Path part                                       Spine to bank  Bank to spine

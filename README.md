@@ -219,7 +219,12 @@ Open:
     10 (mean 0.770) with the held clean rows, so seed 8 falls under 0.75 (run
     record 21). The testbench's loop run turns repairs off and no plusarg
     turns them on, so it was measured with a scratch copy; the testbench's
-    own loop run gives 0.816 to 0.830.
+    own loop run gives 0.816 to 0.830. Ten seeds of one loop do not bound
+    the rate, which depends on the tables that the loop's allocations reach
+    and on how often its history changes, not on the repair count alone.
+    Other loops of this kind fall lower: of 159 with 14 to 18 repairs, drawn
+    by a loop generator outside this testbench, 35 (about one in five) fell
+    under 0.75 and the lowest accepted 0.650 (mean 0.780).
   - The bank sends one RMW read a cycle, so an aging sweep under traffic is
     long.
   - The mutant survivors: in the bank a reset term hidden by the reset sweep,
