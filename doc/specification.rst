@@ -400,14 +400,22 @@ second write to a buffered row merges into its entry and keeps the entry's age. 
 drain writes the same data that a read would take from the buffer, so a drain
 never changes the value that any read returns.
 
-An entry is passed over in one cycle for each write merged into it, and in each
-such cycle at most one younger entry of its macro drains first. An entry into
-which k writes merge after its allocation therefore drains at the latest at its
-macro's (WRITEBACK_DEPTH + k)-th drain after its allocation. Drains need free
-cycles, so the wait in cycles is bounded only while the queue head waits
-for the buffer, which leads to a claim (section 7.4) within 32 cycles. While
-lookups hold a macro and no command waits, its entries stay buffered, and every
-read of their rows takes them from the buffer.
+An RMW read of a buffered row leaves the macro's SRAM port free, so the entry
+that holds the row may drain in the cycle c of the read. The read's merge then
+writes the entry again at edge c+2, and the entry keeps its age and drains again,
+ahead of every younger entry of its macro. An entry is passed over in one cycle
+for each write merged into it, and in each such cycle at most one younger entry
+of its macro drains first. At its allocation at most WRITEBACK_DEPTH - 1 entries
+of its macro are older, and each of them drains once, and once more for each of
+its drains that a merge writes again. An entry into which k writes merge after
+its allocation therefore drains at the latest at its macro's
+(WRITEBACK_DEPTH + k + r)-th drain after its allocation, where r counts the
+drains of older entries of its macro in that time that a merge writes again; r
+is at most the number of the macro's RMW reads in that time. Drains need free
+cycles, so the wait in cycles is bounded only while the queue head waits for the
+buffer, which leads to a claim (section 7.4) within 32 cycles. While lookups
+hold a macro and no command waits, its entries stay buffered, and every read of
+their rows takes them from the buffer.
 
 Each macro also keeps two clean rows, the last two distinct rows that lookups
 read on it from the SRAM or the buffer, each with its row index. A lookup of
